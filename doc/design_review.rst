@@ -1,0 +1,63 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, the plan was changed, and the change is part of ``doc/plan.rst`` and ``doc/interface.rst``. The last column names the bench run (``+test=NAME``), assertion or report that covers it.
+
+First review
+------------
+
+====  ========  ===========================================================  ==================================================  ===============================
+#     severity  failing case                                                 fix                                                 covered by
+====  ========  ===========================================================  ==================================================  ===============================
+R1    high      Banks chosen by image row: at a height of 17 the first row   Bank index from a slot counter that runs on across  run ``bank_rotation`` (height
+                of a strip overwrites a bank that the smoothing of the       strips and levels; the image row only selects the   17, two strips)
+                previous strip still reads, or the release interlock         rows that read as zero.
+                deadlocks.
+R2    high      Strip origins at ``30k`` or ``30k-1`` give a coarse window   Strip ``k`` covers ``30k-2`` to ``30k+29`` and      run ``bank_rotation`` (coarse
+                of 17 pixels or 144 words a row, and column 0 is never       smooths ``30k-1`` to ``30k+28``; the skip stream    ramp, columns 0 and the seam)
+                smoothed.                                                    carries a 16-column window per strip.
+R3    high      The skip ingress wrote whenever the merge was idle, so       A full flag on each half of ``u_skip``; the stream  run ``skip_ahead``
+                coarse row 2 overwrote row 0 before fine row 1 was merged.   is held while its half is full.
+R4    high      At 2 input channels the tail of every group was              Each requantizer loads its own copy of scale and    run ``two_channels``
+                requantized with the next group's scale.                     shift when the group's drain starts.
+R5    high      Run parameters read across the crossing tore (a shift seen   Parameters held in launch registers and copied by   run ``resets``
+                as 111 between 011 and 100); a reset of ``clk`` alone left   the start handshake; both ends of every handshake
+                the start pending and the level ran twice.                   are cleared by either reset.
+R6    medium    Under output back-pressure or a late weight, issue stopped   Step slots 0 to 2 of a row slot issue as one, once  run ``backpressure``; RTL
+                between step slots 0 and 2, so smoothing started a variable  their weights are held and output room is          assertion on the count
+                time after the last merged word.                             reserved.
+R7    medium    Below 128 channels the weight order ran out of lateral       The stream follows the issue order step slot by     run ``channels`` (2, 48 and
+                words in mid-group and loaded a bias as taps.                step slot; the lateral idles for the rest of a      128 channels)
+                                                                             group.
+R8    medium    ``LANES`` = 3 cannot be built (64/3 groups, 8/3 pixels a     ``LANES`` is 2 or 4; elaboration stops otherwise.   ``make lanes-check``
+                word).
+R9    high      A window that shifts one column a cycle has flop-to-flop     Circular window loaded from the bank data with a    routed per-stage report of
+                stages of about 150 ps at SS against the 60% rule.           tap select ahead of the multipliers.                both fixed-latency paths
+R10   low       Straps on M5 and M6 put supply metal on signal layers.       Rails on M1 and M2 and a mesh on M8 and M9 only.    floorplan check in CI;
+                                                                                                                                 sign-off IR-drop check
+====  ========  ===========================================================  ==================================================  ===============================
+
+Second review
+-------------
+
+====  ========  ===========================================================  ==================================================  ===============================
+#     severity  failing case                                                 fix                                                 covered by
+====  ========  ===========================================================  ==================================================  ===============================
+S1    high      With ``out_tready`` only captured in a flop, the output      ``out_tready`` drives the load select of a          every bench run (output
+                register cannot tell in cycle t+1 whether word A was taken   two-entry output register through one or two        protocol monitor), run
+                in cycle t, so words are duplicated or lost under            gates, budgeted from its 400 ps arrival.            ``backpressure``
+                back-pressure.
+S2    high      Root clock gates closed during reset kept the synchronous    Every root gate enable is forced to 1 while the     gate-level simulation from
+                reset from the merge valids at power-up; stray valids then   synchronized reset is asserted.                     random starts and all ones
+                wrote banks at the first start.
+S3    high      At an odd height the half of ``u_skip`` holding the last     A half is freed after the last fine row that uses   run ``odd_height`` (height 5,
+                coarse row was never freed, and the next strip hung.         it, ``2c+1`` or the strip's last row.               two strips)
+S4    medium    The combined issue of step slots 0 to 2 needs three lateral  A third lateral word register ahead of the shadow;  run ``backpressure`` (weight
+                word sets and the first smoothing words before issue, but    the idle current set is loaded before issue.        gaps at row starts); RTL
+                only two sets existed.                                                                                           assertion on the count
+S5    medium    Column -1 of strip 0 shares an output word with column 0,    Every strip sends local columns 1 to 30 in the      every run with one strip
+                so it cannot be left out alone, and the pairing was          same pairing; global column -1 of strip 0 is sent
+                ambiguous.                                                   as 0. At 2 lanes columns 31 and 32 are sent as 0.
+====  ========  ===========================================================  ==================================================  ===============================
+
+Checked and found to close: 5,852 um2 of macros and a core of about 193 x 121 um at 53%; 198 pins on the west edge, 172 on the south and 68 on the east; 33,024 cycles a row slot and 1,100.8 cycles a smoothed pixel at 128 channels; 6,288 weight words a row slot, 19% of the weight stream's capacity. Static IR drop was not assessed in review, because the technology LEF has no layer resistances; the sign-off run measures it.

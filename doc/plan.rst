@@ -1,0 +1,187 @@
+fpn_merge specification
+=======================
+
+fpn_merge is one top-down merge engine of the perception NPU. It is hardened flat as an ASAP7 hard macro and placed eight times at the NPU level, once per camera stream. It builds a 64-channel feature pyramid from coarse to fine, one level at a time, in column strips of 32 pixels that overlap by two. For every fine row it computes a 1x1 lateral convolution of the input row (up to 128 channels), adds the coarser merged row upsampled by nearest 2x, requantizes to INT8, and smooths the merged rows with a 3x3 convolution. Merged and smoothed rows leave on one output stream, told apart by TDEST. The merged rows of one level return later on the skip stream as the coarse input of the next finer level.
+
+The ports, the register map, the stream formats and the arithmetic are defined in ``doc/interface.rst``. This document gives the structure, the schedule, the timing and the physical plan.
+
+Units
+-----
+
+=================  ==========================================================================  ==========================
+unit (instance)    function                                                                    storage
+=================  ==========================================================================  ==========================
+``feat_ingress``   feature input registers and skid buffer, writes the lateral input buffer      ``u_lat_in`` 256x128
+``skip_ingress``   coarse row input registers and skid buffer, fills a free half of ``u_skip``   ``u_skip`` 256x64
+``wgt_ingress``    weight input registers, parses the stream by position                      flops
+``wgt_regs``       lateral and smoothing weight, bias, scale and shift registers                flops
+``lat_array``      4 lanes x 2 input channels of INT8 MACs, partial-sum read-modify-write       ``u_lat_psum0/1`` 64x64 1R1W
+``merge_unit``     upsample, coarse scale and shift, add, requantize, bank write                ``u_mbank0..3`` 256x64
+``smooth_array``   circular window, 4 lanes x 9 taps of INT8 MACs, adder trees, read-modify-write ``u_smooth_psum0/1`` 64x64 1R1W
+``out_requant``    requantizes finished smoothing sums, packs output words
+``out_egress``     32-word output FIFO with reservation, TDEST, TLAST, output register
+``sequencer``      slot and step counters, bank rotation, interlocks, root clock gate enables
+``cfg_regs``       register file on ``cfg_clk``, start and status handshakes
+=================  ==========================================================================  ==========================
+
+The SRAMs, the clock gates and the synchronizers stand behind the wrappers ``sram_256x128``, ``sram_256x64``, ``regfile_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The kit's 64x64 register file has read and write ports of its own (``rclk``, ``raddr_in``, ``ren_in`` and ``wclk``, ``waddr_in``, ``wen_in``, ``wmask_in``); its shipped model has the ports of a single-port RAM, so the project keeps a behavioural model with the macro's pins in ``models/fakeregfile_64x64.v``.
+
+``LANES`` sets the output lanes of both arrays and of both requantizers. It is a constant of the package ``fpn_pkg``, 2 or 4, and elaboration stops with an error for any other value, because 3 divides neither the 64 channels nor the 64-bit words. It was chosen at the first synthesis as the value that comes nearest 50,000 placed instances (``runs/``).
+
+Arithmetic
+----------
+
+Activations and weights are signed INT8. Products are 16 bits, and sums and biases are INT32 and wrap. Requantization multiplies by an unsigned 16-bit scale to a 48-bit product, adds ``2^(s-1)``, shifts right arithmetically by ``s`` and saturates to INT8. The coarse byte is multiplied by its own 16-bit scale (25-bit signed product), shifted left by ``CSHIFT`` into 32 bits and added to the lateral sum before requantization. The reference model ``model/fpn_model.py`` defines every bit, and the RTL matches it exactly.
+
+Data layout and loop order
+--------------------------
+
+A strip row of the lateral input is ``32 * ceil(CHANNELS/16)`` words of 128 bits, pixel first, and fills at most the 256 words of ``u_lat_in``. The merged banks, the skip buffer and the output share the bank layout of ``doc/interface.rst``: at 4 lanes a word holds 4 channels of 2 columns, group first, so one output group of the merge fills whole words and the 64-bit SRAMs need no write mask. A merged row is 256 words and fills one bank. A coarse row is 128 words and fills one half of ``u_skip``.
+
+The strip origin ``30k-2`` is even, so the coarse window of every strip is exactly 16 columns (``15k-1`` to ``15k+14``) and fine column ``p`` of a strip reads coarse column ``p/2`` of its window. Column -1 of coarse strip 0 is outside the image and serves only fine columns -2 and -1, which are written as 0.
+
+Both arrays loop output group (``G = 64 / LANES`` groups), then input step, then pixel, innermost. The lateral takes two input channels a step, so a group has ``CHANNELS/2`` steps; the smoothing takes one merged channel a step, 64 steps. A step sweeps the 32 pixels of the strip in 32 cycles while its weights stay in registers.
+
+Partial sums of both arrays are INT32, ``LANES`` a pixel. The two 64x64 register files of an array hold ``LANES/2`` lanes each and are split into two halves of 32 entries. Group ``g`` accumulates in half ``g mod 2``: its first step writes bias plus products without a read, and every later step reads, adds and writes each pixel. During the first step of group ``g+1`` the read port is free, and the finished sums of group ``g`` are read from the other half, 32 cycles at ``LANES`` sums a cycle, into the merge unit (lateral) or the output requantizer (smoothing).
+
+The smoothing window is circular. For each of the three rows it holds three column registers that are loaded in turn from the bank read data, one column a cycle, and a tap select driven by the pixel count sits ahead of the multipliers. No window stage is a bare shift register. Output pixel ``p`` of a step is computed in the cycle after column ``p+1`` has been loaded; columns -1 and 32 of the strip read as 0, and pixels 0 and 31 are computed and discarded.
+
+Schedule
+--------
+
+Time is counted in row slots and, inside them, step slots of 32 cycles. A row slot has ``64*G + 8`` step slots (1,032 at 4 lanes). A level of ``STRIPS`` strips of ``HEIGHT`` rows has ``N = STRIPS * HEIGHT + 2`` row slots. Slot ``i < N-2`` runs the lateral pass of the ``i``-th row of the level, strip by strip; slot ``i >= 2`` runs the smoothing pass of the row of slot ``i-2``. The last two slots are the level's tail, and levels do not overlap, so every level runs with one set of parameters and weights.
+
+==============================  ==================================  ==========================================
+step slot ``j`` of a row slot   lateral array and merge             smoothing array and output requantizer
+==============================  ==================================  ==========================================
+0                               group 0 step 0; merge drains the    idle
+                                last group of the previous row
+1                               group 0 step 1                      idle
+``64g+k``, ``k < CHANNELS/2``   group ``g`` step ``k``              (see next column)
+``64g``, ``g >= 1``             merge drains group ``g-1``
+``64g+2+c``, ``c < 64``                                             group ``g`` input channel ``c``
+``64g+2``, ``g >= 1``                                               requantizer drains group ``g-1``
+``64G`` to ``64G+1``            idle; lateral input buffer loads    last two smoothing steps
+``64G+2``                       idle; lateral input buffer loads    requantizer drains group ``G-1``
+``64G+3`` to ``64G+7``          idle; lateral input buffer loads    idle
+==============================  ==================================  ==========================================
+
+Lateral steps at ``k >= CHANNELS/2`` are idle, so groups, drains and banks keep the timing that they have at 128 channels. The last lateral group of a row drains in step slot 0 of the next row slot, which is also a slot of the same level (a tail slot after the last row). Merged row ``i`` is therefore complete about 45 cycles into slot ``i+1``, and the smoothing pass of slot ``i+1``, which reads the rows of slots ``i-2``, ``i-1`` and ``i``, starts at step slot 2, a fixed count later.
+
+At 128 channels a row slot is ``1032 * 32 = 33,024`` cycles for 30 new smoothed pixels, 1,100.8 cycles a pixel at 4 lanes, against the specification's 1,120. The lateral input buffer is single-port and read in every active step, so the next feature row is loaded after the last active lateral step of a row: 256 words in the 256 cycles of the eight gap step slots at 128 channels.
+
+Banks
+~~~~~
+
+A slot counter runs on across strips and levels and is cleared only by ``rst_n``. The merge writes the row of slot ``n`` into bank ``n mod 4`` (its last group in slot ``n+1``). The smoothing pass of slot ``n`` reads banks ``(n-3) mod 4``, ``(n-2) mod 4`` and ``(n-1) mod 4`` at one address, one word a cycle from each, and a row outside the image (row -1 of a strip, or row ``HEIGHT``) is read as 0 without an access. The bank that the merge writes in slot ``n`` was last read by the smoothing pass of slot ``n-1``, which ended before slot ``n`` began, and no two units ever access one bank in one cycle. The image row decides only which rows read as 0, so any strip height works.
+
+Skip buffer
+~~~~~~~~~~~
+
+``u_skip`` has two halves of 128 words, each with a full flag. Coarse rows alternate between the halves by a coarse-row counter that runs on across strips and levels. ``skip_ingress`` writes a row into its half only while the half's flag is clear, holds ``skip_tready`` low otherwise, and writes only in cycles in which the merge does not read ``u_skip``. A half is freed once the merge has drained the last group of the last fine row that uses it: fine row ``2c+1``, or fine row ``2c`` when it is the last row of the strip.
+
+Issue and interlocks
+~~~~~~~~~~~~~~~~~~~~
+
+The arrays, the merge and the requantizers are fixed-latency pipelines without a stall. The sequencer issues a step slot only when every resource that it uses is ready, so back-pressure holds issue at a step slot boundary, never inside a pipeline. A step slot is issued when:
+
+- its weight words (and the group header at a group's first step) are held in ``wgt_regs``;
+- the output FIFO has room for every word it produces (16 merged words for a merge drain, 15 smoothed words for a requantizer drain), counting the room already reserved by issued step slots;
+- for step slot 0 of a slot with a lateral pass: the whole feature row is in ``u_lat_in``, and with ``COARSE_EN`` its coarse row is in ``u_skip``.
+
+Step slots 0, 1 and 2 of a row slot are issued as one, once everything that the three need is held, so that the smoothing start stays a fixed count after the last merged word under back-pressure and late weights. They need up to three lateral step words at once, so ``wgt_regs`` keeps a third lateral word register ahead of the shadow, and the idle current set is loaded before issue.
+
+``wgt_regs`` holds, for each array, a current set in use and a shadow set being filled; each requantizer keeps its own copy of the finished group's scale and shift (and the merge its coarse scales), loaded when the group's drain starts, because by then the group registers already hold the next groups.
+
+A level ends when its last slot has been issued, the pipelines are empty and the last output word has been taken.
+
+Fixed-latency paths
+-------------------
+
+=============  ===================================  ===============================  ========
+path           from                                 to                               bound
+=============  ===================================  ===============================  ========
+smoothing      merged-bank read address register    smoothing partial-sum write      8 cycles
+merge          lateral partial-sum read address     merged-bank write                11 cycles
+=============  ===================================  ===============================  ========
+
+On the smoothing path the partial-sum write address is the read address delayed by a fixed count, so the write of pixel ``p`` always follows its window read by the same number of cycles. Every stage of both paths except the SRAM access uses at least 60% of the period after routing (533 ps at SS), and no register on them drives more than 24 loads after placement. A stage's use is its longest register-to-register path at SS over all registers of the stage, the delayed addresses and valids among them. The window bytes and the pipeline valid reach all 36 multipliers and thousands of flops, so they are copied in the RTL, one copy for each lane, in a stage that also does logic; the copies are scan flops and are kept through synthesis so that equivalence proves them. There is no global pipeline enable: each stage's registers take that stage's own valid.
+
+The RTL carries assertions for both bounds and for the fixed count from the last merged word of a row to the start of the smoothing pass that reads it. The stage-by-stage use at SS is reported after routing by ``scripts/`` (see ``runs/``).
+
+Clocks, resets and modes
+------------------------
+
+==============  ===========  ==================  ===================================================
+clock           source       period              use
+==============  ===========  ==================  ===================================================
+``clk``         ``clk``      889 ps (1.125 GHz)  streams, arrays, sequencer, all SRAMs
+``cfg_clk``     ``cfg_clk``  4.0 ns (250 MHz)    register port and configuration registers
+==============  ===========  ==================  ===================================================
+
+The clocks are asynchronous. ``rst_n`` and ``cfg_rst_n`` are asynchronous active-low resets. Each is released through a two-stage ``reset_sync`` in its own domain and, for the handshakes, through another in the other domain, so that a reset of either domain clears both ends of every handshake. Datapath registers have no reset; control registers take the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer flops stay out of the scan chains and are bypassed when ``test_mode`` is 1.
+
+A start crosses from ``cfg_clk`` to ``clk`` as a four-phase handshake on one synchronized request, with the run parameters held stable in launch registers from the START write until the engine has copied them. The engine returns one busy level through a synchronizer; STATUS.BUSY is the OR of the pending request and that level, so it has no gap between the two. The error flags cross as single sticky bits.
+
+==========  ====================  =================================  ==========================================
+mode        SDC                   clocks                             case analysis
+==========  ====================  =================================  ==========================================
+``func``    constraints/func.sdc  ``clk`` 889 ps, ``cfg_clk`` 4 ns   ``test_mode`` = 0, ``scan_en`` = 0
+``shift``   constraints/shift.sdc both 10 ns                         ``test_mode`` = 1, ``scan_en`` = 1
+==========  ====================  =================================  ==========================================
+
+Full scan uses 12 chains (``scan_in[11:0]``, ``scan_out[11:0]``), declared in the RTL with the outputs tied low and stitched after global placement. A chain does not change clock domain without a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` wrapper around the kit's ICG with ``test_mode`` on its test enable. Each unit has one gate near the root of the ``clk`` tree, and synthesis infers finer gates below them. A root gate's enable is computed one cycle ahead by the sequencer and registered in a flop placed beside the gate, because the gate is timed against the early clock near the root. Every root enable is forced to 1 while the synchronized reset is asserted, so that the synchronous reset reaches every control register at power-up; the reset is held for at least two ``clk`` edges after release of the raw reset by the synchronizer.
+
+With no level running the sequencer closes every root gate except the ones of the ingress units and the register side, so the idle power (clocks running, no valid input) is the clock tree, the input registers and leakage.
+
+Ports and budgets
+-----------------
+
+=============================  ========  =============  ===================================
+interface                      edge      pins           budget (``func``)
+=============================  ========  =============  ===================================
+``feat_``, ``skip_``           west      198            400 ps in, 445 ps out
+``out_``                       east      68             400 ps in, 445 ps out
+``wgt_``                       south     67             490 ps in, 445 ps out
+``cfg_``                       south     75             1.6 ns each way on ``cfg_clk``
+clocks, resets, test           south     30             stream budgets; 4.0 ns in ``shift``
+=============================  ========  =============  ===================================
+
+Every stream input is captured in a flop with no logic ahead of it, and every output leaves a flop, because 400 to 490 ps of input delay leaves about 460 ps for a path that must also carry the clock latency and setup. The exception is ``out_tready``: a receiver can take a word in any cycle, so ``out_tready`` drives the load select of the output register through one or two gates, timed from its 400 ps arrival. Input ports are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as high at 53% starting utilization, fixed at RTL freeze from the synthesized area. The ten macros take 5,852 um2: 1,404.5 for ``u_lat_in`` (16.72 x 84 um), 702.2 each for ``u_skip`` and the four banks (16.72 x 42 um), and 234.1 each for the four register files (8.36 x 28 um). With about 6,500 um2 of standard cells planned, the core is ``sqrt(12,352 / 0.53 * 1.6)`` = 193 um wide and 121 um high.
+
+The data flow runs west to east. The macros stand in one row along the north edge, flush with it, so that the south part of the core holds one connected block of logic that the south pins reach directly.
+
+====  ================================================  ===========================================
+pos.  macros, west to east                              logic below and beside
+====  ================================================  ===========================================
+1     ``u_lat_in``, about 15 um in from the west edge   feature and skip ingress west of it
+2     ``u_lat_psum0/1``, stacked                         lateral array
+3     ``u_skip``                                        skip ingress, merge unit
+4     ``u_mbank0..3``, two facing pairs                 smoothing window and array
+5     ``u_smooth_psum0/1``, stacked                      adder trees, output requantizer
+6                                                       output FIFO at the east edge
+====  ================================================  ===========================================
+
+The SRAM pins are on one vertical edge on M4, so each macro is mirrored about the vertical axis to face the logic that uses it, facing pairs share one pin channel, and no macro is rotated. The weight registers and the sequencer sit at the south centre, between the south pins and both arrays. Macros keep a halo that leaves no standard-cell row narrower than the tap distance of 30 um.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2, and the only other supply metal is a mesh on M8 and M9 joined to the rails by via stacks, with the block's supply pins on M9. M3 to M7 carry signals alone. Over the macros, M9 straps at a pitch below 8.36 um reach the macros' M4 supply stripes through via stacks, so that every register file is crossed by at least one strap.
+
+Static IR drop is at most 3% of the supply on each rail. The macros are taken at 4 mW for each 256x64, 6 mW for the 256x128 and 3 mW for each 64x64, 42 mW together. Because the block is one level, the whole 3% belongs to it; at the NPU level the parent grid has its own share.
+
+Timing corners and Vt
+---------------------
+
+Setup is met at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty; hold is met at SS and FF with 8 ps. The SRAM views are typical-only and are derated by 10%. Synthesis maps to LVT; SLVT is at most 25% of the cells and is used only on paths that need it; RVT serves leakage recovery and hold buffers. Idle power, with clocks running and no valid input, is at most 15% of full-load standard-cell power at TT, 0.7 V, 25 C.

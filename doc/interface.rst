@@ -143,7 +143,7 @@ address     name   reset   fields
 0x1C        INFO    LANES  R: bits 3:0 LANES
 ==========  =====  ======  =====================================================================================
 
-Writing 1 to START while BUSY is 0 launches a level with the values of CHANNELS, HEIGHT, WIDTH, STRIPS and COARSE at that write; BUSY reads 1 from the acknowledge on. A START while BUSY is 1 is ignored. Parameter writes are always taken and take effect at the next start. BUSY falls once the last output word of the level has been taken, and DONE is set at the same time and stays set until it is cleared or ``cfg_rst_n`` is asserted. A write of 1 to STATUS bit 1 that meets the setting of DONE in the same cycle leaves DONE set. FEAT_ERR, SKIP_ERR and WGT_ERR are set when a TLAST does not fall on the last word of a row or row slot, or falls inside one, and are cleared by the next start. A parameter value outside its range gives the output that the model gives for it; values that leave a stream with no words (CHANNELS of 0) are not supported.
+Writing 1 to START while BUSY is 0 launches a level with the values of CHANNELS, HEIGHT, WIDTH, STRIPS and COARSE at that write; BUSY reads 1 from the acknowledge on. A START while BUSY is 1 is ignored. Parameter writes are always taken and take effect at the next start. BUSY falls once the last output word of the level has been taken, and DONE is set at the same time and stays set until it is cleared or ``cfg_rst_n`` is asserted. A write of 1 to STATUS bit 1 that meets the setting of DONE in the same cycle leaves DONE set. FEAT_ERR, SKIP_ERR and WGT_ERR are set when a TLAST does not fall on the last word of a row or row slot, or falls inside one, and are cleared by the next start. Values outside the listed ranges (CHANNELS odd, 0 or above 128, HEIGHT or WIDTH of 0, STRIPS of 0) are not supported, and the engine's behaviour with them is not defined. Any STRIPS from 1 to 255 is legal, including values that do not match WIDTH.
 
 Resets
 ------

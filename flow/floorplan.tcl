@@ -1,0 +1,97 @@
+source flow/read_design.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# outline from the synthesized area
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set synthesized_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set synthesized_area [expr {$synthesized_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set core_area [expr {$synthesized_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width)}]
+set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height)}]
+set margin $::env(CORE_MARGIN)
+puts "synthesized area $synthesized_area um2, core $core_width x $core_height um"
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macro row along the north edge, west to east
+# R0 has the pins on the west edge; MY turns them east. Columns of two macros are stacked from the north edge.
+set macro_row {
+  u_lat_in                     MY
+  {u_lat_psum0 u_lat_psum1}    R0
+  u_skip                       R0
+  u_mbank0                     MY
+  u_mbank1                     R0
+  u_mbank2                     MY
+  u_mbank3                     R0
+  {u_smooth_psum0 u_smooth_psum1} R0
+}
+set halo $::env(MACRO_HALO)
+set channel $::env(MACRO_CHANNEL)
+set core_top [expr {$core_height + $margin}]
+set x [expr {$margin + $::env(MACRO_WEST_OFFSET)}]
+set pins_west_of_gap 0
+foreach {column orientation} $macro_row {
+  set pins_east_of_gap [expr {$orientation eq "R0"}]
+  if {$x > $margin + $::env(MACRO_WEST_OFFSET) && ($pins_west_of_gap || $pins_east_of_gap)} {
+    set x [expr {$x + $channel}]
+  }
+  set y $core_top
+  set column_width 0
+  foreach wrapper $column {
+    set inst [$block findInst $wrapper.u_macro]
+    if {$inst eq "NULL"} {
+      error "macro $wrapper.u_macro not found"
+    }
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $units}]
+    set height [expr {double([$master getHeight]) / $units}]
+    set y [expr {$y - $height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set y [expr {$y - 2 * $halo}]
+    set column_width [expr {max($column_width, $width)}]
+  }
+  set x [expr {$site_width * ceil(($x + $column_width) / $site_width)}]
+  set pins_west_of_gap [expr {$orientation eq "MY"}]
+}
+set east_room [expr {$core_width + $margin - $x - $halo}]
+if {$east_room < $::env(MIN_ROW_WIDTH)} {
+  error "macro row leaves [format %.1f $east_room] um at the east edge"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    error "macro [$inst getName] is not in the row"
+  }
+}
+
+# taps and rows clear of the macro halos
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pins by side
+set west [get_ports {feat_* skip_*}]
+set east [get_ports {out_*}]
+set south [get_ports {wgt_* cfg_* clk rst_n scan_* test_mode}]
+if {[llength $west] + [llength $east] + [llength $south] != [llength [get_ports *]]} {
+  error "a port has no side"
+}
+set_io_pin_constraint -pin_names [lmap port $west {get_full_name $port}] -region left:*
+set_io_pin_constraint -pin_names [lmap port $east {get_full_name $port}] -region right:*
+set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:*
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.5
+
+write_db $::env(RESULTS)/floorplan.odb
+write_def $::env(RESULTS)/floorplan.def

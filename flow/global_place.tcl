@@ -1,0 +1,12 @@
+source flow/read_design.tcl
+read_db $::env(RESULTS)/scan_replace.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source flow/checks.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+write_db $::env(RESULTS)/global_place.odb

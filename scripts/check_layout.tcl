@@ -1,0 +1,148 @@
+source scripts/read_layout.tcl
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# outline and utilization
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - $::env(CORE_ASPECT_RATIO)) > 0.01} {
+  fault "core is [format %.3f $aspect]:1, not $::env(CORE_ASPECT_RATIO):1"
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} continue
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set utilization [expr {100 * $used / $core_area}]
+puts "utilization [format %.1f $utilization]% of [format %.0f $core_area] um2"
+if {$utilization < $::env(CORE_UTILIZATION) - 1 || $utilization > $::env(MAX_PLACED_UTILIZATION)} {
+  fault "utilization [format %.1f $utilization]% lies outside $::env(CORE_UTILIZATION) to $::env(MAX_PLACED_UTILIZATION)%"
+}
+
+# macros: not rotated, flush with the north edge of the core or stacked below such a macro, halos clear of cells
+set halo [expr {round($::env(MACRO_HALO) * $units)}]
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+if {[llength $macros] != 10} {
+  fault "[llength $macros] macros, not 10"
+}
+set keepouts {}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {[$macro getOrient] ni {R0 MY}} {
+    fault "macro $name is [$macro getOrient]; only R0 and MY keep its pins on a vertical edge without rotation"
+  }
+  set flush [expr {[$box yMax] == [$core yMax]}]
+  foreach other $macros {
+    set above [$other getBBox]
+    if {[$above xMin] == [$box xMin] && [$above yMin] > [$box yMax] && [$above yMax] == [$core yMax]} {
+      set flush 1
+    }
+  }
+  if {!$flush} {
+    fault "macro $name is not in the row along the north edge"
+  }
+  lappend keepouts [list $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      fault "cell [$inst getName] lies in the halo of $name"
+    }
+  }
+}
+
+# pins by side
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          fault "supply pin $name is on [[$box getTechLayer] getName], not M9"
+        }
+      }
+    }
+    continue
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  if {[regexp {^(feat|skip)_} $name]} {
+    set side west
+    set ok [expr {[$box xMin] == [$die xMin]}]
+  } elseif {[regexp {^out_} $name]} {
+    set side east
+    set ok [expr {[$box xMax] == [$die xMax]}]
+  } else {
+    set side south
+    set ok [expr {[$box yMin] == [$die yMin]}]
+  }
+  if {!$ok} {
+    fault "pin $name is not on the $side edge"
+  }
+}
+
+# signal layers and supply metal
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+if {[lsearch $layer_order $::env(MIN_ROUTING_LAYER)] < 0 || [lsearch $layer_order $::env(MAX_ROUTING_LAYER)] > [lsearch $layer_order M7]} {
+  fault "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) reach beyond M1 to M7"
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      # via stacks carry small pads for the minimum area rule on the layers they pass
+      set area [expr {double([$box getDX]) * [$box getDY] / $units / $units}]
+      if {[$box getWireShapeType] eq "DRCFILL" && $area < 0.1} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M3 M4 M5 M6 M7}} {
+        fault "supply metal of [$net getName] on $layer"
+        break
+      }
+    }
+  }
+}
+
+# scan chains
+set chains {}
+set members {}
+set file [open $::env(SCAN_CHAINS_FILE)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain scan_in scan_out length]} {
+    dict set chains $chain $length
+  } elseif {[regexp {^  (\S+) (\S+) (\S+) (\S+)$} $line -> name cell domain kind]} {
+    if {[dict exists $members $name]} {
+      fault "$name stands twice in the chains"
+    }
+    dict set members $name $cell
+  } elseif {$line ne ""} {
+    fault "unread line in the chain description: $line"
+  }
+}
+close $file
+if {[dict size $chains] != $::env(SCAN_CHAINS)} {
+  fault "[dict size $chains] scan chains, not $::env(SCAN_CHAINS)"
+}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $members [$inst getName]]} {
+    fault "scan flop [$inst getName] is in no chain"
+  }
+}
+dict for {name cell} $members {
+  if {[$block findInst $name] eq "NULL"} {
+    fault "chain member $name is not in the layout"
+  }
+}
+puts "scan chains [dict size $chains], members [dict size $members]"
+
+if {$faults} {
+  puts "floorplan and scan: $faults faults"
+  exit 1
+}
+puts "floorplan and scan: pass"

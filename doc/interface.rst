@@ -42,7 +42,7 @@ port                    dir    width   clock       function
 ``scan_out``            out    12                  scan chain outputs
 ======================  =====  ======  ==========  ==========================================
 
-Every stream follows AXI4-Stream: a word is transferred at a rising edge of ``clk`` at which both TVALID and TREADY are 1. The engine never makes its TREADY depend on TVALID in the same cycle, and once it raises ``out_tvalid`` it holds the word until it is taken. The receiver of the output stream may hold ``out_tready`` low for any time.
+Between levels each input stream may take up to three words of the next level, which wait in its input buffer for the next start; a reset of ``clk`` discards them. Every stream follows AXI4-Stream: a word is transferred at a rising edge of ``clk`` at which both TVALID and TREADY are 1. The engine never makes its TREADY depend on TVALID in the same cycle, and once it raises ``out_tvalid`` it holds the word until it is taken. The receiver of the output stream may hold ``out_tready`` low for any time.
 
 Levels
 ------

@@ -135,9 +135,9 @@ Full scan uses 12 chains (``scan_in[11:0]``, ``scan_out[11:0]``), declared in th
 Clock gating
 ~~~~~~~~~~~~
 
-Every clock gate is a ``clock_gate`` wrapper around the kit's ICG with ``test_mode`` on its test enable. Each unit has one gate near the root of the ``clk`` tree, and synthesis infers finer gates below them. A root gate's enable is computed one cycle ahead by the sequencer and registered in a flop placed beside the gate, because the gate is timed against the early clock near the root. Every root enable is forced to 1 while the synchronized reset is asserted, so that the synchronous reset reaches every control register at power-up; the reset is held for at least two ``clk`` edges after release of the raw reset by the synchronizer.
+Every clock gate is a ``clock_gate`` wrapper around the kit's ICG with ``test_mode`` on its test enable. Each ``clk`` unit but the sequencer has one gate near the root of the tree (nine in all, ``u_cg_feat_in`` to ``u_cg_out``), and synthesis infers finer gates below them. A root gate's enable is computed one cycle ahead by the sequencer and registered in a flop placed beside the gate, because the gate is timed against the early clock near the root. Every root enable is forced to 1 while the synchronized reset is asserted, so that the synchronous reset reaches every control register at power-up; the reset is held for at least two ``clk`` edges after release of the raw reset by the synchronizer.
 
-With no level running the sequencer closes every root gate except the ones of the ingress units and the register side, so the idle power (clocks running, no valid input) is the clock tree, the input registers and leakage.
+With no level running the sequencer closes all nine root gates, three cycles after the level's last word so that the input registers settle, so the idle power (clocks running, no valid input) is the clock tree up to the gates, the sequencer, the register side and leakage.
 
 Ports and budgets
 -----------------

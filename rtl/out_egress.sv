@@ -1,0 +1,97 @@
+module out_egress (
+  input  logic        clk,
+  input  logic        rst,
+
+  // words from the merge and the output requantizer
+  input  logic        merge_write,
+  input  logic [63:0] merge_word,
+  input  logic        merge_last,
+  input  logic        smooth_write,
+  input  logic [63:0] smooth_word,
+  input  logic        smooth_last,
+
+  // room reserved by the sequencer at issue
+  input  logic        reserve,
+  input  logic [4:0]  reserve_count,
+  output logic [5:0]  room,
+  output logic        idle,
+
+  // output stream
+  output logic [63:0] out_tdata,
+  output logic        out_tvalid,
+  input  logic        out_tready,
+  output logic        out_tlast,
+  output logic        out_tdest
+);
+
+  logic        push;
+  logic [65:0] push_data;
+  logic        pop;
+  logic [65:0] head;
+  logic [5:0]  count;
+  logic [5:0]  committed;
+
+  assign push = merge_write || smooth_write;
+  assign push_data = merge_write ? {1'b0, merge_last, merge_word} : {1'b1, smooth_last, smooth_word};
+
+  stream_fifo #(
+    .WIDTH(66),
+    .DEPTH(32)
+  ) u_fifo (
+    .clk      (clk),
+    .rst      (rst),
+    .push     (push),
+    .push_data(push_data),
+    .pop      (pop),
+    .head     (head),
+    .count    (count)
+  );
+
+  // two-entry output register, steered by out_tready alone
+  logic        spare_valid;
+  logic [65:0] spare;
+  logic        advance;
+
+  assign pop = !spare_valid && count != 6'd0;
+  assign advance = out_tready || !out_tvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_tvalid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (advance) begin
+      out_tvalid <= spare_valid || pop;
+      spare_valid <= 1'b0;
+    end else if (pop) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (spare_valid || pop) begin
+        {out_tdest, out_tlast, out_tdata} <= spare_valid ? spare : head;
+      end
+    end else if (pop) begin
+      spare <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      committed <= '0;
+    end else begin
+      committed <= committed + (reserve ? 6'(reserve_count) : 6'd0) - 6'(pop);
+    end
+  end
+
+  assign room = 6'd32 - committed;
+  assign idle = committed == 6'd0 && !out_tvalid && !spare_valid;
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && count == 6'd32 && !pop));
+  single_writer: assert property (@(posedge clk) disable iff (rst) !(merge_write && smooth_write));
+  reserved_before_write: assert property (@(posedge clk) disable iff (rst) count <= committed);
+  held_until_taken: assert property (@(posedge clk) disable iff (rst)
+    out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tlast) && $stable(out_tdest));
+
+endmodule

@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=bank_rotation",

@@ -1,0 +1,1 @@
+tb/fpn_merge_tb.sv

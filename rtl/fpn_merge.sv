@@ -477,6 +477,7 @@ module fpn_merge
   logic [3:0][7:0]  merge_bank_address;
   logic [63:0]      merged_word;
   logic             merged_write;
+  logic [7:0]       merged_byte_write;
   logic             merged_last;
   logic [3:0]       smooth_bank_read;
   logic [3:0][7:0]  smooth_bank_address;
@@ -508,6 +509,7 @@ module fpn_merge
     .bank_address      (merge_bank_address),
     .word              (merged_word),
     .out_write         (merged_write),
+    .out_byte_write    (merged_byte_write),
     .out_last          (merged_last)
   );
 
@@ -624,23 +626,24 @@ module fpn_merge
   );
 
   out_egress u_out (
-    .clk          (out_clk),
-    .rst          (core_rst),
-    .merge_write  (merged_write),
-    .merge_word   (merged_word),
-    .merge_last   (merged_last),
-    .smooth_write (smoothed_write),
-    .smooth_word  (smoothed_word),
-    .smooth_last  (smoothed_last),
-    .reserve      (reserve),
-    .reserve_count(reserve_count),
-    .room         (out_room),
-    .idle         (out_idle),
-    .out_tdata    (out_tdata),
-    .out_tvalid   (out_tvalid),
-    .out_tready   (out_tready),
-    .out_tlast    (out_tlast),
-    .out_tdest    (out_tdest)
+    .clk             (out_clk),
+    .rst             (core_rst),
+    .merge_write     (merged_write),
+    .merge_byte_write(merged_byte_write),
+    .merge_word      (merged_word),
+    .merge_last      (merged_last),
+    .smooth_write    (smoothed_write),
+    .smooth_word     (smoothed_word),
+    .smooth_last     (smoothed_last),
+    .reserve         (reserve),
+    .reserve_count   (reserve_count),
+    .room            (out_room),
+    .idle            (out_idle),
+    .out_tdata       (out_tdata),
+    .out_tvalid      (out_tvalid),
+    .out_tready      (out_tready),
+    .out_tlast       (out_tlast),
+    .out_tdest       (out_tdest)
   );
 
   // one access per memory and cycle

@@ -36,6 +36,7 @@ module merge_unit
   output logic [3:0][7:0]             bank_address,
   output logic [63:0]                 word,
   output logic                        out_write,
+  output logic [7:0]                  out_byte_write,
   output logic                        out_last
 );
 
@@ -43,26 +44,26 @@ module merge_unit
   localparam int SCALE_BASE = 64 * BIAS_WORDS;
 
   // group copy of scales, taken as the drain starts
-  logic [LANES-1:0][31:0] coarse_factor;
-  logic [LANES-1:0][15:0] scale;
-  logic [LANES-1:0][4:0]  shift;
-  logic [LANES-1:0][30:0] round;
-  logic [LANES-1:0][47:0] limit_mask;
-  logic [1:0]             bank;
-  logic [GROUP_BITS-1:0]  group;
-  logic                   last_group;
-  logic                   left_edge;
-  logic [5:0]             column_limit;
-  logic                   coarse;
-  logic                   coarse_half;
+  logic [LANES-1:0][31:0]      coarse_factor;
+  logic [LANES-1:0][3:0][15:0] scale;
+  logic [LANES-1:0][31:0]      shift_select;
+  logic [LANES-1:0][30:0]      round;
+  logic [LANES-1:0][47:0]      limit_mask;
+  logic [1:0]                  bank;
+  logic [GROUP_BITS-1:0]       group;
+  logic                        last_group;
+  logic                        left_edge;
+  logic [5:0]                  column_limit;
+  logic                        coarse;
+  logic                        coarse_half;
 
   assign header_pop = drain_start;
 
   always_ff @(posedge clk) begin
     if (drain_start) begin
       for (int l = 0; l < LANES; l++) begin
-        scale[l] <= header[SCALE_BASE + 16*l +: 16];
-        shift[l] <= header[SCALE_BASE + 128 + 8*l +: 5];
+        scale[l] <= {4{header[SCALE_BASE + 16*l +: 16]}};
+        shift_select[l] <= 32'd1 << header[SCALE_BASE + 128 + 8*l +: 5];
         round[l] <= header[SCALE_BASE + 128 + 8*l +: 5] == 5'd0 ? 31'd0 : 31'd1 << (header[SCALE_BASE + 128 + 8*l +: 5] - 5'd1);
         limit_mask[l] <= {48{1'b1}} << (6'(header[SCALE_BASE + 128 + 8*l +: 5]) + 6'd7);
         coarse_factor[l] <= drain_coarse ? 32'(header[SCALE_BASE + 64 + 16*l +: 16]) << coarse_shift : 32'd0;
@@ -113,16 +114,16 @@ module merge_unit
     skip_address <= next_skip ? 8'({drain_start ? drain_coarse_half : coarse_half, drain_start ? drain_group : group, next_pixel[4:COLUMN_BITS+1]}) : 8'd0;
   end
 
-  // access stage
-  logic       access_valid;
-  logic [4:0] access_pixel;
-  logic       access_skip;
+  // access stage, valid copied for each lane
+  logic [LANES-1:0] access_valid;
+  logic [4:0]       access_pixel;
+  logic             access_skip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      access_valid <= 1'b0;
+      access_valid <= '0;
     end else begin
-      access_valid <= read_valid;
+      access_valid <= {LANES{read_valid}};
     end
   end
 
@@ -134,33 +135,37 @@ module merge_unit
   end
 
   // capture stage
-  logic                   capture_valid;
-  logic [4:0]             capture_pixel;
-  logic [LANES-1:0][31:0] lateral;
-  logic [63:0]            coarse_word;
+  logic [LANES-1:0]                  capture_valid;
+  logic [4:0]                        capture_pixel;
+  logic [LANES-1:0][COLUMN_BITS-1:0] capture_column;
+  logic [LANES-1:0][31:0]            lateral;
+  logic [63:0]                       coarse_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture_valid <= 1'b0;
+      capture_valid <= '0;
     end else begin
       capture_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (access_valid[0]) begin
       capture_pixel <= access_pixel;
-      for (int l = 0; l < LANES; l++) begin
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (access_valid[l]) begin
+        capture_column[l] <= access_pixel[COLUMN_BITS:1];
         lateral[l] <= psum_read_data[l / LANES_PER_FILE][32*(l % LANES_PER_FILE) +: 32];
       end
     end
-    if (access_valid && access_skip) begin
+    if (access_valid[0] && access_skip) begin
       coarse_word <= skip_data;
     end
   end
 
   // coarse term
-  logic                   term_valid;
+  logic [LANES-1:0]       term_valid;
   logic [4:0]             term_pixel;
   logic [LANES-1:0][31:0] term_lateral;
   logic [LANES-1:0][31:0] term_coarse;
@@ -168,46 +173,50 @@ module merge_unit
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      coarse_byte[l] = coarse_word[8*(LANES*capture_pixel[COLUMN_BITS:1] + l) +: 8];
+      coarse_byte[l] = coarse_word[8*(LANES*capture_column[l] + l) +: 8];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      term_valid <= 1'b0;
+      term_valid <= '0;
     end else begin
       term_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
+    if (capture_valid[0]) begin
       term_pixel <= capture_pixel;
-      for (int l = 0; l < LANES; l++) begin
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (capture_valid[l]) begin
         term_lateral[l] <= lateral[l];
         term_coarse[l] <= 32'($signed(coarse_byte[l]) * $signed({1'b0, coarse_factor[l]}));
       end
     end
   end
 
-  // merged sum
-  logic                   sum_valid;
-  logic [4:0]             sum_pixel;
-  logic [LANES-1:0][31:0] sum;
+  // merged sum, one copy for each scale byte
+  logic [LANES-1:0]            sum_valid;
+  logic [4:0]                  sum_pixel;
+  logic [LANES-1:0][1:0][31:0] sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_valid <= 1'b0;
+      sum_valid <= '0;
     end else begin
       sum_valid <= term_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (term_valid) begin
+    if (term_valid[0]) begin
       sum_pixel <= term_pixel;
-      for (int l = 0; l < LANES; l++) begin
-        sum[l] <= term_lateral[l] + term_coarse[l];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (term_valid[l]) begin
+        sum[l] <= {2{term_lateral[l] + term_coarse[l]}};
       end
     end
   end
@@ -220,16 +229,16 @@ module merge_unit
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     requant_lane u_requant (
-      .clk       (clk),
-      .rst       (rst),
-      .valid_in  (sum_valid),
-      .sum       (sum[l]),
-      .scale     (scale[l]),
-      .shift     (shift[l]),
-      .round     (round[l]),
-      .limit_mask(limit_mask[l]),
-      .valid_out (result_valid[l]),
-      .result    (result[l])
+      .clk         (clk),
+      .rst         (rst),
+      .valid_in    (sum_valid[l]),
+      .sum         (sum[l]),
+      .scale       (scale[l]),
+      .shift_select(shift_select[l]),
+      .round       (round[l]),
+      .limit_mask  (limit_mask[l]),
+      .valid_out   (result_valid[l]),
+      .result      (result[l])
     );
   end
 
@@ -237,12 +246,12 @@ module merge_unit
     if (rst) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[0], sum_valid};
+      delay_valid <= {delay_valid[0], sum_valid[0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
+    if (sum_valid[0]) begin
       delay_pixel[0] <= sum_pixel;
     end
     if (delay_valid[0]) begin
@@ -273,11 +282,13 @@ module merge_unit
     if (rst) begin
       bank_write <= '0;
       out_write <= 1'b0;
+      out_byte_write <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         bank_write[b] <= word_done && 32'(bank) == b;
       end
       out_write <= word_done;
+      out_byte_write <= {8{word_done}};
     end
   end
 
@@ -298,8 +309,8 @@ module merge_unit
   first_within_bound: assert property (@(posedge clk) disable iff (rst)
     $past(psum_read && psum_read_address[COLUMN_BITS-1:0] == '0, 6 + COLUMNS_PER_WORD) |-> out_write);
   read_before_use: assert property (@(posedge clk) disable iff (rst)
-    access_valid |-> $past(psum_read));
+    access_valid[0] |-> $past(psum_read));
   skip_before_use: assert property (@(posedge clk) disable iff (rst)
-    access_valid && access_skip |-> $past(skip_read));
+    access_valid[0] && access_skip |-> $past(skip_read));
 
 endmodule

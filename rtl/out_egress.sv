@@ -4,6 +4,7 @@ module out_egress (
 
   // words from the merge and the output requantizer
   input  logic        merge_write,
+  input  logic [7:0]  merge_byte_write,
   input  logic [63:0] merge_word,
   input  logic        merge_last,
   input  logic        smooth_write,
@@ -32,7 +33,14 @@ module out_egress (
   logic [5:0]  committed;
 
   assign push = merge_write || smooth_write;
-  assign push_data = merge_write ? {1'b0, merge_last, merge_word} : {1'b1, smooth_last, smooth_word};
+
+  // the two writers never meet, so smooth_write steers destination and last and keeps the merge flag off the 32 destination flops
+  assign push_data[65:64] = smooth_write ? {1'b1, smooth_last} : {1'b0, merge_last};
+
+  // each byte is steered by its own copy of merge_write
+  for (genvar b = 0; b < 8; b++) begin : g_byte
+    assign push_data[8*b +: 8] = merge_byte_write[b] ? merge_word[8*b +: 8] : smooth_word[8*b +: 8];
+  end
 
   stream_fifo #(
     .WIDTH(66),

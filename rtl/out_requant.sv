@@ -136,16 +136,16 @@ module out_requant
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     requant_lane u_requant (
-      .clk       (clk),
-      .rst       (rst),
-      .valid_in  (capture_valid),
-      .sum       (smoothed[l]),
-      .scale     (scale[l]),
-      .shift     (shift[l]),
-      .round     (round[l]),
-      .limit_mask(limit_mask[l]),
-      .valid_out (result_valid[l]),
-      .result    (result[l])
+      .clk         (clk),
+      .rst         (rst),
+      .valid_in    (capture_valid),
+      .sum         ({2{smoothed[l]}}),
+      .scale       ({4{scale[l]}}),
+      .shift_select(32'd1 << shift[l]),
+      .round       (round[l]),
+      .limit_mask  (limit_mask[l]),
+      .valid_out   (result_valid[l]),
+      .result      (result[l])
     );
   end
 

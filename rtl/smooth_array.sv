@@ -107,6 +107,7 @@ module smooth_array
   logic [CHANNEL_BITS-1:0] access_lane;
   logic [2:0]             access_row_valid;
   logic [2:0][1:0]        access_row_bank;
+  logic [2:0][COLUMN_BITS-1:0] access_row_column;
   logic [2:0][7:0]        column_bytes;
 
   always_ff @(posedge clk) begin
@@ -126,6 +127,7 @@ module smooth_array
       access_lane <= read_channel[CHANNEL_BITS-1:0];
       access_row_valid <= read_row_valid;
       access_row_bank <= read_row_bank;
+      access_row_column <= {3{read_column[COLUMN_BITS-1:0]}};
     end
   end
 
@@ -134,14 +136,14 @@ module smooth_array
     for (int r = 0; r < 3; r++) begin
       column_bytes[r] = '0;
       if (access_row_valid[r]) begin
-        column_bytes[r] = bank_data[access_row_bank[r]][8*(LANES*access_column[COLUMN_BITS-1:0] + 32'(access_lane)) +: 8];
+        column_bytes[r] = bank_data[access_row_bank[r]][8*(LANES*access_row_column[r] + 32'(access_lane)) +: 8];
       end
     end
   end
 
-  // window stage, one copy for each lane
-  logic [LANES-1:0]            window_valid;
-  logic [LANES-1:0][2:0][2:0]  window_slot;
+  // window stage, one copy for each lane, with valid copied for each row and slot for each tap column
+  logic [LANES-1:0][2:0]       window_valid;
+  logic [LANES-1:0][2:0][2:0][2:0] window_slot;
   logic [LANES-1:0][2:0][2:0][7:0] window;
   logic [LANES-1:0]            window_first;
   logic [5:0]                  window_tag;
@@ -160,7 +162,9 @@ module smooth_array
     if (rst) begin
       window_valid <= '0;
     end else begin
-      window_valid <= access_valid;
+      for (int l = 0; l < LANES; l++) begin
+        window_valid[l] <= {3{access_valid[l]}};
+      end
     end
   end
 
@@ -173,7 +177,7 @@ module smooth_array
               window[l][r][s] <= column_bytes[r];
             end
           end
-          window_slot[l][r] <= access_slot[l];
+          window_slot[l][r] <= {3{access_slot[l]}};
         end
         window_first[l] <= access_first;
       end
@@ -201,9 +205,13 @@ module smooth_array
         tap_data[l][r][1] = '0;
         tap_data[l][r][0] = '0;
         for (int s = 0; s < 3; s++) begin
-          if (window_slot[l][r][s]) begin
+          if (window_slot[l][r][2][s]) begin
             tap_data[l][r][2] = window[l][r][s];
+          end
+          if (window_slot[l][r][1][s]) begin
             tap_data[l][r][1] = window[l][r][(s+2)%3];
+          end
+          if (window_slot[l][r][0][s]) begin
             tap_data[l][r][0] = window[l][r][(s+1)%3];
           end
         end
@@ -215,22 +223,26 @@ module smooth_array
     if (rst) begin
       product_valid <= '0;
     end else begin
-      product_valid <= window_valid;
+      for (int l = 0; l < LANES; l++) begin
+        product_valid[l] <= window_valid[l][0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (window_valid[l]) begin
-        for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 3; r++) begin
+        if (window_valid[l][r]) begin
           for (int c = 0; c < 3; c++) begin
             products[l][3*r+c] <= 16'($signed(taps[l][3*r+c]) * $signed(tap_data[l][r][c]));
           end
         end
+      end
+      if (window_valid[l][0]) begin
         product_first[l] <= window_first[l];
       end
     end
-    if (window_valid[0]) begin
+    if (window_valid[0][0]) begin
       product_tag <= window_tag;
     end
   end
@@ -240,19 +252,20 @@ module smooth_array
     if (rst) begin
       psum_read <= 1'b0;
     end else begin
-      psum_read <= window_valid[0] && !window_first[0];
+      psum_read <= window_valid[0][0] && !window_first[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    psum_read_address <= window_valid[0] && !window_first[0] ? window_tag : 6'd0;
+    psum_read_address <= window_valid[0][0] && !window_first[0] ? window_tag : 6'd0;
   end
 
-  // adder trees
+  // adder trees, first flag copied for each four bits of the base
   logic [LANES-1:0]             tree_valid;
-  logic [LANES-1:0]             tree_first;
+  logic [LANES-1:0][7:0]        tree_first;
   logic [5:0]                   tree_tag;
   logic [LANES-1:0][19:0]       tree_sum;
+  logic [LANES-1:0]             tree_sign;
   logic [LANES-1:0][19:0]       tree_next;
 
   always_comb begin
@@ -276,7 +289,8 @@ module smooth_array
     for (int l = 0; l < LANES; l++) begin
       if (product_valid[l]) begin
         tree_sum[l] <= tree_next[l];
-        tree_first[l] <= product_first[l];
+        tree_sign[l] <= tree_next[l][19];
+        tree_first[l] <= {8{product_first[l]}};
       end
     end
     if (product_valid[0]) begin
@@ -295,13 +309,15 @@ module smooth_array
     end
   end
 
-  // accumulate and write back
+  // accumulate and write back, with the top six bits of the extension taken from the sign copy
   logic [LANES-1:0][31:0] base;
   logic [LANES-1:0][31:0] write_sum;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      base[l] = tree_first[l] ? bias[l] : psum_read_data[l / LANES_PER_FILE][32*(l % LANES_PER_FILE) +: 32];
+      for (int n = 0; n < 8; n++) begin
+        base[l][4*n +: 4] = tree_first[l][n] ? bias[l][4*n +: 4] : psum_read_data[l / LANES_PER_FILE][32*(l % LANES_PER_FILE) + 4*n +: 4];
+      end
     end
   end
 
@@ -319,7 +335,7 @@ module smooth_array
     end
     for (int l = 0; l < LANES; l++) begin
       if (tree_valid[l]) begin
-        write_sum[l] <= base[l] + 32'($signed(tree_sum[l]));
+        write_sum[l] <= base[l] + {{6{tree_sign[l]}}, 26'($signed(tree_sum[l]))};
       end
     end
   end
@@ -337,6 +353,6 @@ module smooth_array
   write_within_bound: assert property (@(posedge clk) disable iff (rst)
     $past(read_valid, 5) |-> psum_write);
   read_before_use: assert property (@(posedge clk) disable iff (rst)
-    tree_valid[0] && !tree_first[0] |-> $past(psum_read));
+    tree_valid[0] && !tree_first[0][0] |-> $past(psum_read));
 
 endmodule

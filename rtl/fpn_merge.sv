@@ -647,14 +647,14 @@ module fpn_merge
   );
 
   // one access per memory and cycle
-  lat_in_single: assert property (@(posedge clk) disable iff (core_rst) !(feat_write && lat_read));
-  skip_single: assert property (@(posedge clk) disable iff (core_rst) !(skip_write && merge_skip_read));
-  bank_single: assert property (@(posedge clk) disable iff (core_rst) (merge_bank_write & smooth_bank_read) == '0);
-  lat_psum_single: assert property (@(posedge clk) disable iff (core_rst) !(lat_psum_read && merge_psum_read));
-  smooth_psum_single: assert property (@(posedge clk) disable iff (core_rst) !(smooth_psum_read && requant_psum_read));
+  lat_in_single: assert property (@(posedge clk) disable iff (core_rst || !rst_n) !(feat_write && lat_read));
+  skip_single: assert property (@(posedge clk) disable iff (core_rst || !rst_n) !(skip_write && merge_skip_read));
+  bank_single: assert property (@(posedge clk) disable iff (core_rst || !rst_n) (merge_bank_write & smooth_bank_read) == '0);
+  lat_psum_single: assert property (@(posedge clk) disable iff (core_rst || !rst_n) !(lat_psum_read && merge_psum_read));
+  smooth_psum_single: assert property (@(posedge clk) disable iff (core_rst || !rst_n) !(smooth_psum_read && requant_psum_read));
 
   // smoothing starts a fixed count after the last merged word of its newest row
-  smooth_after_merge: assert property (@(posedge clk) disable iff (core_rst)
+  smooth_after_merge: assert property (@(posedge clk) disable iff (core_rst || !rst_n)
     pass_after_drain |-> $past(merged_write && merged_last, 23));
 
 endmodule

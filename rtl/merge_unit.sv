@@ -159,8 +159,11 @@ module merge_unit
         lateral[l] <= psum_read_data[l / LANES_PER_FILE][32*(l % LANES_PER_FILE) +: 32];
       end
     end
+    // without a coarse input the skip buffer is never read, so its output is cleared here
     if (access_valid[0] && access_skip) begin
       coarse_word <= skip_data;
+    end else if (access_valid[0] && !coarse) begin
+      coarse_word <= '0;
     end
   end
 

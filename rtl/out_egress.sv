@@ -75,10 +75,20 @@ module out_egress (
     end
   end
 
+  // tlast and tdest are control outputs, so they leave reset known; the data needs no reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_tdest <= 1'b0;
+      out_tlast <= 1'b0;
+    end else if (advance && (spare_valid || pop)) begin
+      {out_tdest, out_tlast} <= spare_valid ? spare[65:64] : head[65:64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       if (spare_valid || pop) begin
-        {out_tdest, out_tlast, out_tdata} <= spare_valid ? spare : head;
+        out_tdata <= spare_valid ? spare[63:0] : head[63:0];
       end
     end else if (pop) begin
       spare <= head;

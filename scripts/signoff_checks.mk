@@ -1,0 +1,165 @@
+DESIGN ?= fpn_merge
+BUILD ?= build/$(DESIGN)
+RESULTS ?= $(BUILD)/layout
+ifndef PLATFORM_DIR
+include flow/config.mk
+endif
+include tools/checks.mk
+
+CHECKS ?= $(BUILD)/checks
+KIT_MODELS = $(PLATFORM_DIR)/verilog
+
+# the final netlist once the layout is routed, else the placed one
+LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
+CHAIN_FILE ?= $(RESULTS)/scan_chains.txt
+SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
+
+.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report
+
+own-checks: scan-shift xprop power-ratio stage-report
+
+# cell models
+# the kit models only RVT, so LVT and SLVT are copies under their own names. Clock buffers
+# and gates take no time in these models and race the registers that they clock, so every
+# flop and latch output of the copy is 10 ps late.
+CELL_SOURCES = $(addprefix $(KIT_MODELS)/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+RAM_SOURCES = $(KIT_MODELS)/fakeram_256x128.v $(KIT_MODELS)/fakeram_256x64.v
+CELL_LIST = $(CHECKS)/cells/files.f
+
+$(CELL_LIST): $(CELL_SOURCES) $(RAM_SOURCES) models/fakeregfile_64x64.v
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for vt in R L SL; do \
+	  for source in $(CELL_SOURCES); do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/buf (\(QN*\), int_fwire_\(IQN*\));/buf #0.01 (\1, int_fwire_\2);/' \
+	      $$source > $(@D)/$$(basename $$source .v)_$$vt.v; \
+	  done; \
+	done
+	@# the kit's fakeram model ORs each write into the old word
+	@for source in $(RAM_SOURCES); do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $$source > $(@D)/$$(basename $$source); \
+	done
+	@ls $(@D)/*.v > $@
+	@echo models/fakeregfile_64x64.v >> $@
+
+# a simulation passes on exit 0 with its verdict line; the log's summary lines are shown either way
+# arguments: log, lines to show, verdict
+define sim_verdict
+status=$$?; grep -E '$(2)' $(1); \
+if [ $$status -ne 0 ] || ! grep -q '^$(3)' $(1); then echo "$(3) not reached, see $(1)"; exit 1; fi
+endef
+
+scan-shift: $(CELL_LIST)
+	@mkdir -p $(CHECKS)/scan_shift
+	@echo "scan shift: $(LAYOUT_NETLIST), chains from $(CHAIN_FILE)"
+	@{ cat $(CELL_LIST); echo $(LAYOUT_NETLIST); echo scripts/scan_shift.sv; } > $(CHECKS)/scan_shift/files.f
+	@$(call check_sim,scan_shift_tb,$(CHECKS)/scan_shift/files.f) +chains=$(CHAIN_FILE) \
+	  > $(CHECKS)/scan_shift/sim.log 2>&1; \
+	$(call sim_verdict,$(CHECKS)/scan_shift/sim.log,^(chain|FAULT|SCAN|ERROR|.*error),SCAN SHIFT PASS)
+
+# four states on the RTL and on the synthesized netlist
+XPROP_DESIGNS ?= rtl netlist
+
+xprop: $(CELL_LIST)
+	@mkdir -p $(CHECKS)/xprop
+	@{ cat $(CELL_LIST) rtl/files.f; echo scripts/xprop.sv; } > $(CHECKS)/xprop/rtl.f
+	@{ cat $(CELL_LIST); echo $(SYNTH_NETLIST); echo scripts/xprop.sv; } > $(CHECKS)/xprop/netlist.f
+	@failed=0; \
+	for design in $(XPROP_DESIGNS); do \
+	  echo "xprop on $$design: $$(tail -2 $(CHECKS)/xprop/$$design.f | head -1)"; \
+	  $(call check_sim,xprop_tb,$(CHECKS)/xprop/$$design.f) > $(CHECKS)/xprop/$$design.log 2>&1; \
+	  ( $(call sim_verdict,$(CHECKS)/xprop/$$design.log,^(xprop|FAULT|XPROP|ERROR|.*error),XPROP PASS) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# the routed database and its parasitics once they exist, else the placed database
+STAGE_DB ?= $(firstword $(wildcard $(RESULTS)/final.odb) $(RESULTS)/place.odb)
+STAGE_SPEF ?= $(if $(findstring final.odb,$(STAGE_DB)),$(wildcard $(RESULTS)/final.spef))
+STAGE_SDC ?= constraints/func.sdc
+
+stage-report:
+	@mkdir -p $(CHECKS)/stage_report
+	@STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) STAGE_SDC=$(STAGE_SDC) STAGE_TABLE=$(CHECKS)/stage_report/registers.txt \
+	  $(CHECK_PNR) scripts/stage_report.tcl > $(CHECKS)/stage_report/report.log 2>&1; \
+	status=$$?; grep -E '^(stage|  |smoothing|merge|FAULT|register|STAGE|Error|\[ERROR)' $(CHECKS)/stage_report/report.log; \
+	[ $$status -eq 0 ] && grep -q '^STAGE REPORT PASS' $(CHECKS)/stage_report/report.log
+
+# the final layout with its parasitics once they exist, else the placed one
+POWER_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/place.v)
+POWER_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
+POWER_SPEF ?= $(if $(findstring final.def,$(POWER_DEF)),$(wildcard $(RESULTS)/final.spef))
+POWER_CASES ?= tests/cases
+
+# the windows come from the workload on the RTL. The simulator counts activity from a time
+# to the end of the run, so the full-load window is the run from its start less the run from
+# its end, and the idle window closes the run.
+power-ratio: $(CELL_LIST)
+	@mkdir -p $(CHECKS)/power
+	@{ cat $(CELL_LIST) rtl/files.f tb/files.f; } > $(CHECKS)/power/rtl.f
+	@# the layout stages may rewrite these files meanwhile
+	@cp $(POWER_NETLIST) $(CHECKS)/power/netlist.v
+	@cp $(POWER_DEF) $(CHECKS)/power/layout.def
+	@{ cat $(CELL_LIST); echo $(CHECKS)/power/netlist.v; cat tb/files.f; } > $(CHECKS)/power/netlist.f
+	@$(call check_sim,fpn_merge_tb,$(CHECKS)/power/rtl.f) +test=workload +cases=$(POWER_CASES) > $(CHECKS)/power/rtl.log 2>&1; \
+	$(call sim_verdict,$(CHECKS)/power/rtl.log,^FIGURE,BENCH PASS)
+	@set -e; \
+	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(CHECKS)/power/rtl.log; }; \
+	load_start=$$(figure load_start_ns); load_end=$$(figure load_end_ns); idle_start=$$(figure idle_start_ns); \
+	[ -n "$$load_start" ] && [ -n "$$load_end" ] && [ -n "$$idle_start" ] || { echo "power: no windows in $(CHECKS)/power/rtl.log"; exit 1; }; \
+	echo "power: workload on $(POWER_NETLIST), full load $$load_start to $$load_end ns, idle from $$idle_start ns to the end"; \
+	for window in load_start:$$load_start load_end:$$load_end idle_start:$$idle_start; do \
+	  name=$${window%%:*}; \
+	  ( $(call activity_sim,$(CHECKS)/power/$$name.saif,$${window#*:}000,$(CHECKS)/power/netlist.f) \
+	      +test=workload +cases=$(POWER_CASES) > $(CHECKS)/power/$$name.log 2>&1 ) & \
+	done; \
+	wait; \
+	for name in load_start load_end idle_start; do \
+	  grep -q '^BENCH PASS' $(CHECKS)/power/$$name.log || { echo "power: the workload fails on the netlist, see $(CHECKS)/power/$$name.log"; exit 1; }; \
+	  grep '^FIGURE' $(CHECKS)/power/rtl.log > $(CHECKS)/power/rtl.figures; \
+	  grep '^FIGURE' $(CHECKS)/power/$$name.log | cmp -s - $(CHECKS)/power/rtl.figures \
+	    || { echo "power: the netlist's windows differ from the RTL's, see $(CHECKS)/power/$$name.log"; exit 1; }; \
+	done
+	@$(MAKE) -s -f scripts/signoff_checks.mk power-report POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(CHECKS)/power/layout.def \
+	  POWER_SPEF=$(POWER_SPEF) \
+	  LOAD_SAIF="$(CHECKS)/power/load_start.saif $(CHECKS)/power/load_end.saif" IDLE_SAIF=$(CHECKS)/power/idle_start.saif
+
+# the report alone, on given activity files
+CHECK_STA = openroad -threads $(CHECK_THREADS) -no_splash -exit
+POWER_SDC ?= constraints/func.sdc
+POWER_SCOPE ?= fpn_merge_tb/dut
+
+power-report:
+	@mkdir -p $(CHECKS)/power
+	@POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_NETLIST=$(POWER_NETLIST) POWER_SCOPE=$(POWER_SCOPE) \
+	  LOAD_SAIF="$(LOAD_SAIF)" IDLE_SAIF="$(IDLE_SAIF)" $(CHECK_STA) scripts/power_ratio.tcl > $(CHECKS)/power/power.log 2>&1; \
+	status=$$?; grep -E '^(power|load|idle|FAULT|POWER|Error|\[ERROR)' $(CHECKS)/power/power.log; \
+	[ $$status -eq 0 ] && grep -q '^POWER RATIO PASS' $(CHECKS)/power/power.log
+
+# each check on a bad input of its own: it must fail and name every fault that the input holds
+# arguments: check, bad input, variables, expected lines
+define expect_faults
+@mkdir -p $(CHECKS)/bad
+@if $(MAKE) -s -f scripts/signoff_checks.mk $(1) CHECKS=$(CHECKS)/bad $(3) > $(CHECKS)/bad/$(1).log 2>&1; then \
+  echo "FAIL: $(1) accepted $(2)"; exit 1; \
+fi
+@for line in $(4); do \
+  grep -q -- "$$line" $(CHECKS)/bad/$(1).log || { echo "FAIL: $(1) on $(2) did not report '$$line', see $(CHECKS)/bad/$(1).log"; exit 1; }; \
+done
+@echo "ok: $(1) rejected $(2):"; grep '^FAULT' $(CHECKS)/bad/$(1).log | sed 's/^/  /'
+endef
+
+own-check-tests:
+	$(call expect_faults,scan-shift,tests/cases/scan_shift_bad,\
+	  LAYOUT_NETLIST=tests/cases/scan_shift_bad/netlist.v CHAIN_FILE=tests/cases/scan_shift_bad/scan_chains.txt,\
+	  "FAULT: chain 3: .*seen 2 cycles. inverted" "FAULT: chain 7: .*never repeats" "FAULT: chain 11: expected 3 cycles")
+	$(call expect_faults,xprop,tests/cases/xprop_bad,XPROP_DESIGNS=netlist SYNTH_NETLIST=tests/cases/xprop_bad/netlist.v,\
+	  "FAULT: feat_tready is x")
+	$(call expect_faults,power-report,tests/cases/power_bad,\
+	  POWER_DEF=tests/cases/power_bad/layout.def POWER_SDC=tests/cases/power_bad/clock.sdc \
+	  POWER_NETLIST=tests/cases/power_bad/layout.def \
+	  LOAD_SAIF=tests/cases/power_bad/load.saif IDLE_SAIF=tests/cases/power_bad/idle.saif,\
+	  "FAULT: idle power is")
+	$(call expect_faults,stage-report,tests/cases/stage_report_bad,\
+	  STAGE_DB=tests/cases/stage_report_bad/layout.def STAGE_SDC=tests/cases/stage_report_bad/clock.sdc,\
+	  "FAULT: smoothing stage 1 uses" "u_smooth.window drives 30 loads" "FAULT: merge stage 1 uses")

@@ -105,7 +105,7 @@ smoothing      merged-bank read address register    smoothing partial-sum write 
 merge          lateral partial-sum read address     merged-bank write                11 cycles
 =============  ===================================  ===============================  ========
 
-On the smoothing path the partial-sum write address is the read address delayed by a fixed count, so the write of pixel ``p`` always follows its window read by the same number of cycles. Every stage of both paths except the SRAM access uses at least 60% of the period after routing (533 ps at SS), and no register on them drives more than 24 loads after placement. A stage's use is its longest register-to-register path at SS over all registers of the stage, the delayed addresses and valids among them. The window bytes and the pipeline valid reach all 36 multipliers and thousands of flops, so they are copied in the RTL, one copy for each lane, in a stage that also does logic; the copies are scan flops and are kept through synthesis so that equivalence proves them. There is no global pipeline enable: each stage's registers take that stage's own valid.
+The RTL takes 6 cycles on the smoothing path: bank access and window load, tap select and products, adder tree (with the partial-sum read issued), accumulate, and the register-file write at the sixth edge. The partial-sum write address is the read address register delayed by exactly five registers, so the write of pixel ``p`` always follows its window read by the same count. The merge path takes 8 cycles for the last pixel of a bank word and 9 for the first: partial-sum and skip access, capture, coarse term (coarse byte times its scale, shifted), lateral plus coarse sum, two byte-wise halves of the 48-bit product, rounding add, and shift, saturation and packing into the bank word, which is written at the next edge. The last merged word of a row leaves the merge's write register 23 cycles before the start pulse of the smoothing pass that reads it. Every stage of both paths except the SRAM access uses at least 60% of the period after routing (533 ps at SS), and no register on them drives more than 24 loads after placement. A stage's use is its longest register-to-register path at SS over all registers of the stage, the delayed addresses and valids among them. Stages are counted from the read address register by register depth. A stage that ends at an SRAM's pins, or whose registers capture an SRAM's read data, holds the SRAM's setup or clock-to-output and counts as the SRAM access; it is reported and not judged. The stage that loads the read address register lies before the path and is reported only. The window bytes and the pipeline valid reach all 36 multipliers and thousands of flops, so they are copied in the RTL, one copy for each lane, in a stage that also does logic; the copies are scan flops and are kept through synthesis so that equivalence proves them. There is no global pipeline enable: each stage's registers take that stage's own valid.
 
 The RTL carries assertions for both bounds and for the fixed count from the last merged word of a row to the start of the smoothing pass that reads it. The stage-by-stage use at SS is reported after routing by ``scripts/`` (see ``runs/``).
 

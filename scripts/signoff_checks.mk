@@ -14,9 +14,9 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(RESULTS)/scan_chains.txt
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report
+.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report lanes-check
 
-own-checks: scan-shift xprop power-ratio stage-report
+own-checks: scan-shift xprop power-ratio stage-report lanes-check
 
 # cell models
 # the kit models only RVT, so LVT and SLVT are copies under their own names. Clock buffers
@@ -149,7 +149,18 @@ done
 @echo "ok: $(1) rejected $(2):"; grep '^FAULT' $(CHECKS)/bad/$(1).log | sed 's/^/  /'
 endef
 
+# the lane count is checked at elaboration
+lanes-check:
+	@for lanes in 2 3 4; do scripts/lanes_check.sh $$lanes || exit 1; done
+
 own-check-tests:
+	@rm -rf $(CHECKS)/bad/lanes && mkdir -p $(CHECKS)/bad/lanes
+	@cp -r rtl models tb scripts $(CHECKS)/bad/lanes/
+	@sed -i '/g_lanes_check/,/^  end/d' $(CHECKS)/bad/lanes/rtl/fpn_merge.sv
+	@if (cd $(CHECKS)/bad/lanes && scripts/lanes_check.sh 3 > lanes.log 2>&1); then \
+	  echo "FAIL: lanes-check accepted an rtl without its lane check"; exit 1; fi
+	@grep -q "FAULT: LANES = 3 is not refused" $(CHECKS)/bad/lanes/lanes.log
+	@echo "ok: lanes-check rejected an rtl without its lane check"
 	$(call expect_faults,scan-shift,tests/cases/scan_shift_bad,\
 	  LAYOUT_NETLIST=tests/cases/scan_shift_bad/netlist.v CHAIN_FILE=tests/cases/scan_shift_bad/scan_chains.txt,\
 	  "FAULT: chain 3: .*seen 2 cycles. inverted" "FAULT: chain 7: .*never repeats" "FAULT: chain 11: expected 3 cycles")

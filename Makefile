@@ -2,6 +2,7 @@ DESIGN = fpn_merge
 SOURCE_ROOT ?= .
 
 include flow/config.mk
+include flow/closing.mk
 include tools/tools.mk
 
 BUILD = build/$(DESIGN)
@@ -19,7 +20,8 @@ export NETLIST = $(SYNTH_DIR)/synth.v
 export SDC_FILE = constraints/func.sdc
 export RESULTS REPORTS
 
-.PHONY: all synth floorplan global_place place picture eqcheck early check-fanout check-layout check-tests design-files ci clean
+.PHONY: all synth floorplan global_place place picture equivalence early check-fanout check-layout check-tests design-files ci clean \
+  cts global_route route fill eco final gds views signoff
 all: place picture
 
 synth:
@@ -29,7 +31,7 @@ synth:
 	  $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@scripts/vt_share.sh $(SYNTH_DIR)/synth.v $(SLVT_MAX_PCT)
 
-# one laypnr session a stage: name, input database, script
+# one layout session a stage: name, input database, script
 define layout_stage
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	@$(STAGE) $(1) $(STAMPS) $(2) flow/$(1).tcl $(3) $(SETTINGS) -- \
@@ -58,9 +60,63 @@ picture: place
 	  sh -c 'klayout -zz -r flow/picture.py > $(LOGS)/picture.log 2>&1'
 	@echo "picture: $(RESULTS)/place.png"
 
-eqcheck: global_place
-	@$(STAGE) eqcheck $(STAMPS) $(RESULTS)/scan_func.v $(RTL) tools/eqcheck.sh -- \
-	  tools/eqcheck.sh $(BUILD)/eqcheck $(RESULTS)/scan_func.v $(SOURCE_ROOT)
+# clock tree to gds; these stages time both modes at both corners
+LATE_SETTINGS = $(SETTINGS) flow/closing.mk flow/scenes.tcl flow/report_timing.tcl $(PNR_SETTINGS) \
+  constraints/func.sdc constraints/shift.sdc
+VIEWS = $(BUILD)/views
+
+cts: place
+	$(call layout_stage,cts,$(RESULTS)/place.odb,$(LATE_SETTINGS))
+	@grep -h "^cts \|^Design area" $(LOGS)/cts.log
+	@scripts/vt_share.sh $(RESULTS)/cts.v $(SLVT_MAX_PCT)
+
+global_route: cts
+	$(call layout_stage,global_route,$(RESULTS)/cts.odb,$(LATE_SETTINGS))
+	@grep -h "^global_route \|^Design area\|overflow" $(LOGS)/global_route.log
+
+route: global_route
+	$(call layout_stage,detail_route,$(RESULTS)/global_route.odb,$(LATE_SETTINGS))
+	@grep -h "^antenna" $(LOGS)/detail_route.log
+
+fill: route
+	$(call layout_stage,fill,$(RESULTS)/route.odb,$(LATE_SETTINGS))
+
+eco: fill
+	$(call layout_stage,eco,$(RESULTS)/fill.odb,$(LATE_SETTINGS))
+	@grep -h "^eco" $(LOGS)/eco.log
+
+final: eco
+	$(call layout_stage,final,$(RESULTS)/eco.odb,$(LATE_SETTINGS))
+	@grep -h "^final\|^Design area" $(LOGS)/final.log
+	@grep -v -E "^ *(FILLER|DECAP|TAPCELL)" $(RESULTS)/final.v > $(RESULTS)/final_cells.v
+	@scripts/vt_share.sh $(RESULTS)/final_cells.v $(SLVT_MAX_PCT)
+
+gds: final
+	@$(STAGE) gds $(STAMPS) $(RESULTS)/final.def flow/gds.py flow/closing.mk -- \
+	  sh -c 'klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }'
+	@tail -1 $(LOGS)/gds.log
+
+# timing models from constraints without the port drivers, which belong to the parent
+views: gds
+	@mkdir -p $(VIEWS)
+	@grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/func_views.sdc
+	@$(STAGE) views $(STAMPS) $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEWS)/func_views.sdc flow/views.tcl $(SETTINGS) -- \
+	  sh -c 'for corner in ss ff; do CORNER=$$corner VIEWS=$(VIEWS) $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	         || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; done'
+	@cp $(RESULTS)/final.gds $(RESULTS)/final.spef $(VIEWS)/
+	@cp $(RESULTS)/final.v $(VIEWS)/$(DESIGN).v
+	@cp $(RESULTS)/scan_chains.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
+	@cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@ls $(VIEWS)
+
+signoff: gds views
+	signoff run signoff/$(DESIGN).toml
+	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; \
+	 else echo "own-checks: no such target, the project's own checks did not run"; exit 1; fi
+
+equivalence: global_place
+	@$(STAGE) equivalence $(STAMPS) $(RESULTS)/scan_func.v $(RTL) tools/equivalence.sh -- \
+	  tools/equivalence.sh $(BUILD)/equivalence $(RESULTS)/scan_func.v $(SOURCE_ROOT)
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/place.def
@@ -78,8 +134,8 @@ check-tests:
 	scripts/expect_failure.sh $(CHECK_PNR_LOG) tools/log_excerpts/unmatched_constraints.log
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) global_place eqcheck
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) global_place equivalence
 	$(MAKE) place early check-layout check-tests
 
 design-files: rtl/files.f
@@ -89,3 +145,6 @@ design-files: rtl/files.f
 
 clean:
 	rm -rf $(BUILD)
+
+# the project's own sign-off checks
+-include scripts/signoff_checks.mk

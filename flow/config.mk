@@ -32,7 +32,9 @@ export IO_PLACER_V = M5
 
 # power grid
 export PDN_STRAP_PITCH = 7.2
-export PDN_STRAP_WIDTH = 0.8
+# the via stacks under an m9 strap are as wide as the strap; m7 takes 0.64 um at most, and at
+# 0.6 um the pads of m5 end on its forbidden widths
+export PDN_STRAP_WIDTH = 0.62
 
 # scan
 export SCAN_CHAINS = 12

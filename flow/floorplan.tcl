@@ -39,6 +39,7 @@ set macro_row {
   {u_smooth_psum0 u_smooth_psum1} R0
 }
 set halo $::env(MACRO_HALO)
+set m4_pitch [expr {double([lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]) / $units}]
 set channel $::env(MACRO_CHANNEL)
 set core_top [expr {$core_height + $margin}]
 set x [expr {$margin + $::env(MACRO_WEST_OFFSET)}]
@@ -59,12 +60,21 @@ foreach {column orientation} $macro_row {
     set width [expr {double([$master getWidth]) / $units}]
     set height [expr {double([$master getHeight]) / $units}]
     set y [expr {$y - $height}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    # place_macro moves the macro up until its pins lie on the m4 tracks; a track pitch down
+    # from there keeps it flush with the north edge and inside the core, which the router needs
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    if {[[$inst getBBox] yMax] > round($core_top * $units)} {
+      set snapped [expr {double([lindex [$inst getLocation] 1]) / $units - $m4_pitch}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -location [list $x $snapped] -orientation $orientation -exact
+    }
     $inst setPlacementStatus FIRM
     set y [expr {$y - 2 * $halo}]
     set column_width [expr {max($column_width, $width)}]
   }
-  set x [expr {$site_width * ceil(($x + $column_width) / $site_width)}]
+  # two sites more keep macros that stand back to back further apart than the 72 nm that
+  # their obstructions need as wide metal on m4
+  set x [expr {$site_width * (ceil(($x + $column_width) / $site_width) + 2)}]
   set pins_west_of_gap [expr {$orientation eq "MY"}]
 }
 set east_room [expr {$core_width + $margin - $x - $halo}]

@@ -14,15 +14,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # m8 straps are narrow and run midway between two rails, so that they leave room for the
-# via stacks from every rail to m9
+# via stacks from every rail to m9; the offset counts to the strap's centre line
 set rail_pitch 0.27
 set rail_straps 26
 set m8_width 0.08
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {$rail_straps * $rail_pitch}] \
-  -spacing [expr {$rail_straps * $rail_pitch / 2 - $m8_width}] -offset [expr {($rail_pitch - $m8_width) / 2}]
+  -spacing [expr {$rail_straps * $rail_pitch / 2 - $m8_width}] -offset [expr {$rail_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# the stack's cut arrays at the default pitch break the spacing of v6 and v8
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 # the default cuts break the spacing rules of v8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

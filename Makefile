@@ -20,7 +20,7 @@ export NETLIST = $(SYNTH_DIR)/synth.v
 export SDC_FILE = constraints/func.sdc
 export RESULTS REPORTS
 
-.PHONY: all synth floorplan global_place place picture equivalence early check-fanout check-layout check-tests design-files ci clean \
+.PHONY: all synth floorplan global_place place picture equivalence early check-fanout check-layout check-tests design-files ci clean routed-picture \
   cts global_route route fill eco final gds views signoff
 all: place picture
 
@@ -57,8 +57,14 @@ place: global_place
 
 picture: place
 	@$(STAGE) picture $(STAMPS) $(RESULTS)/place.def flow/picture.py -- \
-	  sh -c 'klayout -zz -r flow/picture.py > $(LOGS)/picture.log 2>&1'
+	  sh -c 'PICTURE_DEF=$(RESULTS)/place.def PICTURE_PNG=$(RESULTS)/place.png klayout -zz -r flow/picture.py > $(LOGS)/picture.log 2>&1'
 	@echo "picture: $(RESULTS)/place.png"
+
+# the routed layout, as doc/images/layout.png shows it
+routed-picture: gds
+	@$(STAGE) routed_picture $(STAMPS) $(RESULTS)/final.def flow/picture.py -- \
+	  sh -c 'PICTURE_DEF=$(RESULTS)/final.def PICTURE_PNG=$(RESULTS)/final.png klayout -zz -r flow/picture.py > $(LOGS)/routed_picture.log 2>&1'
+	@echo "picture: $(RESULTS)/final.png"
 
 # clock tree to gds; these stages time both modes at both corners
 LATE_SETTINGS = $(SETTINGS) flow/closing.mk flow/scenes.tcl flow/report_timing.tcl $(PNR_SETTINGS) \

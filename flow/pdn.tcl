@@ -29,7 +29,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # m9 straps reach the macros' m4 stripes; the pitch is below the regfile width of 8.36 um
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACROS) -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9}
+# the same cut pitch as the core's stacks, or v6 spacing breaks over the register files
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
 
 pdngen
 

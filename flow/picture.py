@@ -1,51 +1,91 @@
 import os
+import re
 import pya
 
 platform = os.environ["PLATFORM_DIR"]
-results = os.environ["RESULTS"]
+source = os.environ["PICTURE_DEF"]
+image = os.environ["PICTURE_PNG"]
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.read_lef_with_def = False
-config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] \
-    + [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")] \
+# cell sizes from the libraries' abstracts
+sizes = {}
+lef_files = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")] \
     + [f"{platform}/lef/{macro}.lef" for macro in os.environ["MACROS"].split()]
-placed = pya.Layout()
-placed.read(f"{results}/place.def", options)
-top = placed.top_cell()
+for lef in lef_files:
+    master = None
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            master = words[1]
+        elif master and len(words) >= 4 and words[0] == "SIZE":
+            sizes[master] = (float(words[1]), float(words[3]))
 
-# a plain drawing: cells, macros, pins and the m9 straps
+text = open(source).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+
+# colour of each unit's cells, west to east along the data flow
+unit_colours = {
+    "u_feat_in": 0x8c564b, "u_skip_in": 0xc49c94, "u_wgt_in": 0x7f7f7f, "u_wgt_regs": 0xbcbd22,
+    "u_lat": 0x1f77b4, "u_merge": 0xff7f0e, "u_smooth": 0x2ca02c, "u_out_rq": 0xd62728,
+    "u_out": 0x9467bd, "u_seq": 0x17becf, "u_cfg": 0xe377c2,
+}
+other_colour = 0xd9d9d9
+macro_colour = 0x303030
+
 drawing = pya.Layout()
-drawing.dbu = placed.dbu
-sheet = drawing.create_cell("placed")
-layers = {name: drawing.layer(number, 0, name) for number, name in enumerate(("die", "cells", "macros", "straps", "pins"))}
-sheet.shapes(layers["die"]).insert(top.bbox())
-for instance in top.each_inst():
-    box = instance.bbox()
-    kind = "macros" if instance.cell.name.startswith("fake") else "cells"
-    sheet.shapes(layers[kind]).insert(box)
-for index in placed.layer_indexes():
-    info = placed.get_info(index)
-    name = info.name if info.name else ""
-    if name == "M9":
-        sheet.shapes(layers["straps"]).insert(top.shapes(index))
-    elif name in ("M4.PIN", "M5.PIN"):
-        for shape in top.shapes(index).each():
-            sheet.shapes(layers["pins"]).insert(shape.bbox().enlarged(600, 600))
+drawing.dbu = 1.0 / units
+sheet = drawing.create_cell("fpn_merge")
+layer_of = {}
+
+
+def layer(colour):
+    if colour not in layer_of:
+        layer_of[colour] = drawing.layer(len(layer_of), 0)
+    return layer_of[colour]
+
+
+sheet.shapes(layer(0x000000)).insert(pya.Box(die[0], die[1], die[2], die[3]))
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+pattern = re.compile(r"^\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M | re.S)
+for entry in components.split(";"):
+    match = pattern.search(entry)
+    if not match:
+        continue
+    name, master, x, y, orientation = match.groups()
+    if master not in sizes or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
+    width, height = sizes[master]
+    width = int(width * units)
+    height = int(height * units)
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = pya.Box(int(x), int(y), int(x) + width, int(y) + height)
+    if master.startswith("fake"):
+        colour = macro_colour
+    else:
+        unit = re.split(r"[./\\]", name.lstrip("\\"))[0]
+        colour = unit_colours.get(unit, other_colour)
+    sheet.shapes(layer(colour)).insert(box)
+
+pins = text[text.index("\nPINS"):text.index("END PINS")]
+pin_layer = layer(0xff0000)
+for entry in pins.split(";"):
+    placed = re.search(r"PLACED \( (-?\d+) (-?\d+) \)", entry)
+    if placed and "USE SIGNAL" in entry or (placed and "USE CLOCK" in entry):
+        x, y = int(placed.group(1)), int(placed.group(2))
+        sheet.shapes(pin_layer).insert(pya.Box(x - 700, y - 700, x + 700, y + 700))
 
 view = pya.LayoutView()
 view.show_layout(drawing, False)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-styles = {"die": (0x000000, 1), "cells": (0x6080c0, 0), "macros": (0x404040, 0), "straps": (0xd0a000, 5), "pins": (0xc00000, 0)}
-for name, (colour, dither) in styles.items():
+for colour, index in layer_of.items():
     properties = pya.LayerPropertiesNode()
-    properties.source = f"{list(layers).index(name)}/0"
+    properties.source = f"{index}/0"
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = dither
-    properties.transparent = name == "straps"
+    properties.dither_pattern = 1 if colour == 0x000000 else 0
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(f"{results}/place.png", 1000, 640)
+view.save_image(image, 800, 512)

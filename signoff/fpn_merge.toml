@@ -35,6 +35,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from cfg_clk to clk"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest register field ends at bit 12 (COARSE.CSHIFT), so the upper write data bits are ignored as the register map states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.running", "u_feat_in.framing_error", "u_skip_in.framing_error", "u_wgt_in.framing_error"]
+reason = "the busy level and the sticky framing flags are single bits, each taken into cfg_clk by its own two-stage synchronizer in u_cfg"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]

@@ -32,23 +32,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# synchronizer first stages: flops whose data comes straight from another domain
+# synchronizer stages: the two flops of every sync_2ff wrapper, whose data path passes its
+# synchronous reset gate, so they are found by the wrapper's register names
 set first_stages {}
-dict for {domain flops} $domains {
-  foreach flop $flops {
-    foreach driver [[[$flop findITerm D] getNet] getITerms] {
-      set source [$driver getInst]
-      if {[$driver isOutputSignal] && [string match SDFH* [[$source getMaster] getName]]
-          && [clock_root [$source findITerm CLK]] ne $domain} {
-        dict set first_stages [$flop getName] 1
-      }
-    }
+set second_stage {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![regexp {^(.*)\.stage1(\$.*)?$} $name -> wrapper]} continue
+  set second ""
+  foreach candidate [$block getInsts] {
+    if {[string first "$wrapper.stage2" [$candidate getName]] == 0} { set second $candidate }
   }
+  if {$second eq ""} { error "synchronizer first stage $name has no second stage" }
+  dict set first_stages $name 1
+  dict set second_stage $name $second
 }
+puts "synchronizers in the chains: [dict size $first_stages]"
+set seconds [lmap flop [dict values $second_stage] {$flop getName}]
 
 # chains in equal lengths, cfg_clk flops first and a lockup latch at the change of domain
 set chains $::env(SCAN_CHAINS)
-set order {}
+set units {}
 foreach domain [lsort [dict keys $domains]] {
   if {$domain ni {clk cfg_clk}} { error "scan flops on an unknown clock $domain" }
 }
@@ -60,22 +64,34 @@ foreach domain {cfg_clk clk} {
     set band [expr {$y / $band_height}]
     list [expr {$band % 2 ? -$x : $x}] $band $flop
   }]
+  # a synchronizer's first stage is followed by its own second stage, so that in shift mode too
+  # it feeds that one flop alone
   foreach item [lsort -integer -index 1 [lsort -integer -index 0 $placed]] {
-    lappend order [list [lindex $item 2] $domain]
+    set flop [lindex $item 2]
+    if {[$flop getName] in $seconds} continue
+    if {[dict exists $second_stage [$flop getName]]} {
+      lappend units [list [list $flop $domain] [list [dict get $second_stage [$flop getName]] $domain]]
+    } else {
+      lappend units [list [list $flop $domain]]
+    }
   }
 }
-set length [expr {int(ceil(double([llength $order]) / $chains))}]
+set flops 0
+foreach unit $units { incr flops [llength $unit] }
+set length [expr {int(ceil(double($flops) / $chains))}]
 
 set lockups 0
 set description [open $::env(RESULTS)/scan_chains.txt w]
+set unit_index 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  # a chain must not end on a synchronizer's first stage
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index > 0 && [dict exists $first_stages [[lindex $members $index 0] getName]]} {incr index -1} {}
-  if {$index != $last} {
-    set members [concat [lrange $members 0 [expr {$index - 1}]] [lrange $members [expr {$index + 1}] end] [list [lindex $members $index]]]
+  # whole units until the chain has its share of the flops left
+  set share [expr {int(ceil(double($flops) / ($chains - $chain)))}]
+  set members {}
+  while {[llength $members] < $share && $unit_index < [llength $units]} {
+    set members [concat $members [lindex $units $unit_index]]
+    incr unit_index
   }
+  incr flops -[llength $members]
 
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$scan_in eq "NULL"} {

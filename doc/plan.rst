@@ -157,14 +157,14 @@ Every stream input is captured in a flop with no logic ahead of it, and every ou
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as wide as high at 53% starting utilization, fixed at RTL freeze from the synthesized area. The ten macros take 5,852 um2: 1,404.5 for ``u_lat_in`` (16.72 x 84 um), 702.2 each for ``u_skip`` and the four banks (16.72 x 42 um), and 234.1 each for the four register files (8.36 x 28 um). With about 6,500 um2 of standard cells planned, the core is ``sqrt(12,352 / 0.53 * 1.6)`` = 193 um wide and 121 um high.
+The outline is a rectangle 1.6 times as wide as high at 53% starting utilization, fixed at RTL freeze from the synthesized area. The ten macros take 5,852 um2: 1,404.5 for ``u_lat_in`` (16.72 x 84 um), 702.2 each for ``u_skip`` and the four banks (16.72 x 42 um), and 234.1 each for the four register files (8.36 x 28 um). The plan assumed about 6,500 um2 of standard cells; the frozen RTL synthesizes to 8,054 um2, 13,906 um2 with the macros, so the core is ``sqrt(13,906 / 0.53 * 1.6)`` = 204.876 um wide (rounded to the 54 nm site) and 127.98 um high (rounded to the 270 nm row), and with a margin of 1.08 um on each side the die is 207.036 x 130.140 um, 26,943.7 um2.
 
 The data flow runs west to east. The macros stand in one row along the north edge, flush with it, so that the south part of the core holds one connected block of logic that the south pins reach directly.
 
 ====  ================================================  ===========================================
 pos.  macros, west to east                              logic below and beside
 ====  ================================================  ===========================================
-1     ``u_lat_in``, about 15 um in from the west edge   feature and skip ingress west of it
+1     ``u_lat_in``, 18 um in from the west edge         feature and skip ingress west of it
 2     ``u_lat_psum0/1``, stacked                         lateral array
 3     ``u_skip``                                        skip ingress, merge unit
 4     ``u_mbank0..3``, two facing pairs                 smoothing window and array

@@ -23,3 +23,13 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 Runs 3 and 7 went through the whole sign-off (``signoff.rst``). Run 7 is the first on the
 RTL that copies the high-fanout registers of both fixed-latency paths (49,912 synthesized
 cells against 46,917), so its outline is larger.
+
+Run 8 is run 7's flow with the macro grid's cut pitch and the listed crossings and unread
+inputs (commit ``17bc372``): setup +18.4 ps at SS and hold +6.3 ps at FF in the flow's own
+extraction, no router marker. Its whole sign-off run (``signoff run --record``, 57 minutes at
+``-j 8``) read setup +24.6 ps and hold +5.6 ps, and passed every check but ``crossings``,
+where chain 0 ran from the first stage of ``u_cfg.g_error_sync[1]`` into the lockup latch.
+DRC passed with the grid changes. The stitching was fixed afterwards (``1fb307d``) and not
+signed off again. The own checks on run 8: scan shift of 12 chains of 986 and 987 flops,
+four-state outputs on RTL and netlist, idle power 5.0% of full load (1.120 of 22.208 mW at
+TT), stage report with the least judged stage at 73.4% and 19 loads at most.

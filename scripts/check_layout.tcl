@@ -34,10 +34,12 @@ foreach macro $macros {
   if {[$macro getOrient] ni {R0 MY}} {
     fault "macro $name is [$macro getOrient]; only R0 and MY keep its pins on a vertical edge without rotation"
   }
-  set flush [expr {[$box yMax] == [$core yMax]}]
+  # the floorplan takes a macro up to one m4 track down so that its pins lie on the tracks
+  set flush_limit [expr {round(0.2 * $units)}]
+  set flush [expr {[$core yMax] - [$box yMax] <= $flush_limit}]
   foreach other $macros {
     set above [$other getBBox]
-    if {[$above xMin] == [$box xMin] && [$above yMin] > [$box yMax] && [$above yMax] == [$core yMax]} {
+    if {[$above xMin] == [$box xMin] && [$above yMin] > [$box yMax] && [$core yMax] - [$above yMax] <= $flush_limit} {
       set flush 1
     }
   }

@@ -119,7 +119,7 @@ clock           source       period              use
 ``cfg_clk``     ``cfg_clk``  4.0 ns (250 MHz)    register port and configuration registers
 ==============  ===========  ==================  ===================================================
 
-The clocks are asynchronous. ``rst_n`` and ``cfg_rst_n`` are asynchronous active-low resets. Each is released through a two-stage ``reset_sync`` in its own domain and, for the handshakes, through another in the other domain, so that a reset of either domain clears both ends of every handshake. Datapath registers have no reset; control registers take the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer flops stay out of the scan chains and are bypassed when ``test_mode`` is 1.
+The clocks are asynchronous. ``rst_n`` and ``cfg_rst_n`` are asynchronous active-low resets. Each is released through a two-stage ``reset_sync`` in its own domain and, for the handshakes, through another in the other domain, so that a reset of either domain clears both ends of every handshake. Datapath registers have no reset; control registers take the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The reset synchronizers have an asynchronous reset, so they stay out of the scan chains and are bypassed when ``test_mode`` is 1. The two flops of each ``sync_2ff`` are scan flops, and each chain holds them next to each other, first stage then second.
 
 A start crosses from ``cfg_clk`` to ``clk`` as a four-phase handshake on one synchronized request, with the run parameters held stable in launch registers from the START write until the engine has copied them. The engine returns one busy level through a synchronizer; STATUS.BUSY is the OR of the pending request and that level, so it has no gap between the two. The error flags cross as single sticky bits.
 
@@ -138,6 +138,13 @@ Clock gating
 Every clock gate is a ``clock_gate`` wrapper around the kit's ICG with ``test_mode`` on its test enable. Each ``clk`` unit but the sequencer has one gate near the root of the tree (nine in all, ``u_cg_feat_in`` to ``u_cg_out``), and synthesis infers finer gates below them. A root gate's enable is computed one cycle ahead by the sequencer and registered in a flop placed beside the gate, because the gate is timed against the early clock near the root. Every root enable is forced to 1 while the synchronized reset is asserted, so that the synchronous reset reaches every control register at power-up; the reset is held for at least two ``clk`` edges after release of the raw reset by the synchronizer.
 
 With no level running the sequencer closes all nine root gates, three cycles after the level's last word so that the input registers settle, so the idle power (clocks running, no valid input) is the clock tree up to the gates, the sequencer, the register side and leakage.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built after placement with LVT buffers (``BUFx4`` to ``BUFx12f``, a ``BUFx16f`` at the root) on M5 wires and a skew target of 30 ps. The root gates and their enable registers are placed in a row beside the ``clk`` pin and fixed before the tree is built. The memory clock pins are taken off the tree while it is built, because the builder would give the memories a tree of their own, and each gets its own buffer below the macro, fed from the register tree.
+
+The routed tree is held to two budgets at SS, measured by ``make clock-report``. The insertion delay at every register and memory clock pin must stay below half the period (444 ps for ``clk``), because the 5% derate on the unshared part of the tree grows with it and the NPU's tree must match it at the macro's ports. The skew between the registers of one clock must stay below 10% of the period (89 ps for ``clk``), because skew beyond that is taken from the stages that must use 60% of the period. Memory clock pins are judged on insertion delay only, since their arrival is set by the buffer and its feeding net.
 
 Ports and budgets
 -----------------

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The engine is checked against the reference model ``model/fpn_model.py`` by a self-checking testbench, ``tb/fpn_merge_tb.sv``, written from ``doc/interface.rst`` alone. Assertions in the RTL cover what the pins cannot show. The sign-off command runs the bench on the RTL and on both netlists, measures coverage and draws mutants; the project's own checks cover scan shift, unknown outputs after reset, idle power and stage use.
+The engine is checked against the reference model ``model/fpn_model.py`` by a self-checking testbench, ``tb/fpn_merge_tb.sv``, written from ``doc/interface.rst`` alone. Assertions in the RTL cover what the pins cannot show. The sign-off command runs the bench on the RTL and on both netlists, measures coverage and draws mutants; the project's own checks cover scan shift, unknown outputs after reset, idle power, stage use and the clock tree.
 
 Reference model
 ---------------
@@ -79,6 +79,29 @@ survivor                                     why no test catches it
 ``sequencer`` row-valid load condition       the value loaded between issues equals the one at issue
 ``weight_queue`` header write enable         the header's last word is written over by itself
 ===========================================  ========================================================
+
+Own sign-off checks
+-------------------
+
+The sign-off command does not trace scan chains or judge the targets below, so ``make own-checks`` runs them after it, on the routed layout. ``make own-check-tests`` runs each on a bad input of its own in ``tests/cases/`` and requires it to fail and name every fault.
+
+==================  ==========================================================================
+target              what it judges
+==================  ==========================================================================
+``scan-shift``      every one of the 12 chains of the final netlist shifts a pattern from
+                    ``scan_in`` to ``scan_out`` in the length that the chain file gives
+``xprop``           no control output is unknown after reset, on the RTL and the synthesized
+                    netlist, from unknown register values
+``power-ratio``     idle against full-load standard-cell power at TT, 0.7 V, 25 C, from the
+                    workload's activity on the final netlist and parasitics (limit 15%)
+``stage-report``    stage use at SS on both fixed-latency paths (60% of the period, SRAM
+                    access aside) and register fanout (24 loads)
+``clock-report``    routed utilization (75%), insertion delay (half the period) and register
+                    skew (10% of the period) at SS for ``clk`` and ``cfg_clk``
+``lanes-check``     ``LANES`` = 2 and 4 elaborate and 3 is refused
+==================  ==========================================================================
+
+The SLVT share is checked after synthesis and after the final stage (``scripts/vt_share.sh``), and the placed fanout, floorplan and scan structure by ``make check-fanout`` and ``make check-layout`` in CI.
 
 Known weaknesses
 ----------------

@@ -14,9 +14,9 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(RESULTS)/scan_chains.txt
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report lanes-check
+.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check
 
-own-checks: scan-shift xprop power-ratio stage-report lanes-check
+own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check
 
 # cell models
 # the kit models only RVT, so LVT and SLVT are copies under their own names. Clock buffers
@@ -80,10 +80,24 @@ STAGE_SDC ?= constraints/func.sdc
 
 stage-report:
 	@mkdir -p $(CHECKS)/stage_report
-	@STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) STAGE_SDC=$(STAGE_SDC) STAGE_TABLE=$(CHECKS)/stage_report/registers.txt \
+	@CHECK_DB=$(STAGE_DB) CHECK_SPEF=$(STAGE_SPEF) CHECK_SDC=$(STAGE_SDC) STAGE_TABLE=$(CHECKS)/stage_report/registers.txt \
 	  $(CHECK_PNR) scripts/stage_report.tcl > $(CHECKS)/stage_report/report.log 2>&1; \
 	status=$$?; grep -E '^(stage|  |smoothing|merge|FAULT|register|STAGE|Error|\[ERROR)' $(CHECKS)/stage_report/report.log; \
 	[ $$status -eq 0 ] && grep -q '^STAGE REPORT PASS' $(CHECKS)/stage_report/report.log
+
+# the routed database at SS; insertion delay and register skew as shares of each clock's period
+CLOCK_DB ?= $(STAGE_DB)
+CLOCK_SPEF ?= $(STAGE_SPEF)
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_LATENCY_SHARE ?= 50
+CLOCK_SKEW_SHARE ?= 10
+
+clock-report:
+	@mkdir -p $(CHECKS)/clock_report
+	@CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CLOCK_SDC) CLOCK_LATENCY_SHARE=$(CLOCK_LATENCY_SHARE) \
+	  CLOCK_SKEW_SHARE=$(CLOCK_SKEW_SHARE) $(CHECK_PNR) scripts/clock_report.tcl > $(CHECKS)/clock_report/report.log 2>&1; \
+	status=$$?; grep -E '^(clock|utilization|  |FAULT|CLOCK|Error|\[ERROR)' $(CHECKS)/clock_report/report.log; \
+	[ $$status -eq 0 ] && grep -q '^CLOCK REPORT PASS' $(CHECKS)/clock_report/report.log
 
 # the final layout with its parasitics once they exist, else the placed one
 POWER_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/place.v)
@@ -174,3 +188,6 @@ own-check-tests:
 	$(call expect_faults,stage-report,tests/cases/stage_report_bad,\
 	  STAGE_DB=tests/cases/stage_report_bad/layout.def STAGE_SDC=tests/cases/stage_report_bad/clock.sdc,\
 	  "FAULT: smoothing stage 1 uses" "u_smooth.window drives 30 loads" "FAULT: merge stage 1 uses")
+	$(call expect_faults,clock-report,tests/cases/clock_report_bad,\
+	  CLOCK_DB=tests/cases/clock_report_bad/layout.def CLOCK_SPEF= CLOCK_SDC=tests/cases/clock_report_bad/clock.sdc,\
+	  "FAULT: utilization" "FAULT: clk registers: insertion delay" "FAULT: clk registers: skew" "FAULT: cfg_clk: no register clock pins")

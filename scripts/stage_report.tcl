@@ -1,33 +1,7 @@
-source flow/read_design.tcl
-if {[file extension $::env(STAGE_DB)] eq ".def"} {
-  read_def $::env(STAGE_DB)
-} else {
-  read_db $::env(STAGE_DB)
-}
-
-set spef [expr {[info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : ""}]
-if {$spef ne ""} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(STAGE_SDC)
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "extracted ($spef)"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
-
-set block [ord::get_db_block]
+source scripts/read_timed_layout.tcl
 set period_ps 889.0
 set minimum_use 0.60
 set load_limit $::env(MAX_REGISTER_LOADS)
-set faults 0
-proc fault {text} {
-  puts "FAULT: $text"
-  incr ::faults
-}
 
 proc is_register {inst} {
   regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]
@@ -119,7 +93,7 @@ proc path_length {pins} {
 }
 
 set table [open $::env(STAGE_TABLE) w]
-puts "stage report: $::env(STAGE_DB), parasitics $parasitics, SS, period [format %.0f $period_ps] ps"
+puts "stage report: $::env(CHECK_DB), parasitics $parasitics, SS, period [format %.0f $period_ps] ps"
 puts $table "path stage register longest_ps use loads start"
 
 foreach {path_name scope start_patterns} {

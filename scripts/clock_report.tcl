@@ -1,0 +1,99 @@
+source scripts/read_timed_layout.tcl
+puts "clock report: $::env(CHECK_DB), parasitics $parasitics, SS"
+
+# utilization counts cells and macros, without filler and decap
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2, limit %s%%" \
+  $utilization $cell_area $macro_area $core_area $::env(MAX_PLACED_UTILIZATION)]
+if {$utilization > $::env(MAX_PLACED_UTILIZATION)} {
+  fault "utilization [format %.1f $utilization]% is over $::env(MAX_PLACED_UTILIZATION)%"
+}
+
+# clock sinks: register clock pins, latches and memory clock pins, clock gates aside
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [get_pins -hierarchical *] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      if {![string match *clk [get_property $pin lib_pin_name]]} continue
+    } elseif {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
+    lappend sinks $pin
+  }
+  return $sinks
+}
+
+proc summary {pins} {
+  set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  return [list [llength $arrivals] [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end]]
+}
+
+puts [format "  %-8s %-10s %6s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps skew_ps]
+foreach clock {clk cfg_clk} {
+  set period [get_property [get_clocks $clock] period]
+  set latency_limit [expr {$period * $::env(CLOCK_LATENCY_SHARE) / 100.0}]
+  set skew_limit [expr {$period * $::env(CLOCK_SKEW_SHARE) / 100.0}]
+  set registers {}
+  set memories {}
+  set unclocked 0
+  foreach pin [clock_sinks $clock] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match scan_lockup* [$inst getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > $period} {
+      incr unclocked
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend memories $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  if {$unclocked} {
+    fault "$clock: $unclocked register clock pins have no arrival"
+  }
+  if {[llength $registers] == 0} {
+    fault "$clock: no register clock pins found"
+    continue
+  }
+  foreach {kind pins} [list registers $registers memories $memories] {
+    if {[llength $pins] == 0} continue
+    lassign [summary $pins] count minimum mean maximum
+    set skew [expr {$maximum - $minimum}]
+    puts [format "  %-8s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind $count $minimum $mean $maximum $skew]
+    if {$maximum > $latency_limit} {
+      fault "$clock $kind: insertion delay [format %.1f $maximum] ps is over [format %.1f $latency_limit] ps"
+    }
+    if {$kind eq "registers" && $skew > $skew_limit} {
+      fault "$clock registers: skew [format %.1f $skew] ps is over [format %.1f $skew_limit] ps"
+    }
+  }
+}
+
+if {$faults} {
+  puts "clock report: $faults faults"
+  exit 1
+}
+puts "CLOCK REPORT PASS"

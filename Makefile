@@ -142,7 +142,7 @@ check-tests:
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) global_place equivalence
-	$(MAKE) place early check-layout check-tests
+	$(MAKE) place early check-layout check-tests own-check-tests
 
 design-files: rtl/files.f
 	python3 -c 'import json; design = json.load(open("design.json")); \

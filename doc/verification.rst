@@ -83,7 +83,7 @@ survivor                                     why no test catches it
 Own sign-off checks
 -------------------
 
-The sign-off command does not trace scan chains or judge the targets below, so ``make own-checks`` runs them after it, on the routed layout. ``make own-check-tests`` runs each on a bad input of its own in ``tests/cases/`` and requires it to fail and name every fault.
+The sign-off command does not trace scan chains or judge the targets below, so ``make own-checks`` runs them after it, on the routed layout. ``make own-check-tests``, which CI runs, gives each a bad input of its own from ``tests/cases/`` and requires it to fail and name every fault.
 
 ==================  ==========================================================================
 target              what it judges

@@ -21,6 +21,9 @@ export ROUTE_ITERATIONS = 64
 export ROUTE_SETUP_LIMIT = 20
 export ROUTE_HOLD_LIMIT = 5
 
+# eco on the routed database
+export ECO_HOLD_MARGIN = 3
+
 # fill
 # the filler next to a cell takes that cell's threshold voltage implant
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

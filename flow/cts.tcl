@@ -29,9 +29,10 @@ proc driving_register {iterm} {
   return ""
 }
 
-# a buffer behind every input port that switches, so that no port meets logic directly;
-# ports under case analysis are left out by buffer_ports
-buffer_ports -inputs
+# a buffer at every port that switches, so that no port meets logic directly. A scan output
+# shares its net with the logic that the chain's last flop drives. Inputs under case analysis
+# are left out by buffer_ports.
+buffer_ports -inputs -outputs
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in {clk cfg_clk}} continue

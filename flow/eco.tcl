@@ -14,12 +14,13 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_scenes eco_before
 
-# setup, hold and slew misses left after routing
+# setup, hold and slew misses left after routing. Hold is repaired to a small margin, because
+# the sign-off extraction read fast-corner hold up to 1 ps worse than this one.
 set setup_miss 0
 set hold_miss 0
 foreach scene $scenes {
   if {[worst_slack -max -scene $scene] < 0} { set setup_miss 1 }
-  if {[worst_slack -min -scene $scene] < 0} { set hold_miss 1 }
+  if {[worst_slack -min -scene $scene] < $::env(ECO_HOLD_MARGIN)} { set hold_miss 1 }
 }
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
@@ -39,7 +40,7 @@ if {$setup_miss || $hold_miss || $slew_misses || $cap_misses} {
     repair_timing -setup -setup_margin 0
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
 
   # unchanged cells stay where they are; only new and resized cells move

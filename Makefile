@@ -104,15 +104,17 @@ gds: final
 
 # timing models from constraints without the port drivers, which belong to the parent
 views: gds
-	@mkdir -p $(VIEWS)
-	@grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/func_views.sdc
-	@$(STAGE) views $(STAMPS) $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEWS)/func_views.sdc flow/views.tcl $(SETTINGS) -- \
-	  sh -c 'for corner in ss ff; do CORNER=$$corner VIEWS=$(VIEWS) $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	@mkdir -p $(VIEWS) $(BUILD)/views_sdc
+	@grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD)/views_sdc/func_views.sdc
+	@$(STAGE) views $(STAMPS) $(RESULTS)/final.odb $(RESULTS)/final.spef $(BUILD)/views_sdc/func_views.sdc flow/views.tcl $(SETTINGS) -- \
+	  sh -c 'for corner in ss ff; do CORNER=$$corner VIEWS=$(VIEWS) VIEWS_SDC=$(BUILD)/views_sdc/func_views.sdc $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	         || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; done'
-	@cp $(RESULTS)/final.gds $(RESULTS)/final.spef $(VIEWS)/
+	@cp $(RESULTS)/final.gds $(VIEWS)/$(DESIGN).gds
+	@cp $(RESULTS)/final.spef $(VIEWS)/$(DESIGN).spef
 	@cp $(RESULTS)/final.v $(VIEWS)/$(DESIGN).v
 	@cp $(RESULTS)/scan_chains.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
-	@cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
+	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 	@ls $(VIEWS)
 
 signoff: gds views

@@ -17,7 +17,7 @@ read_db $::env(RESULTS)/final.odb
 
 # the port drivers belong to the parent, so the model leaves them out
 set ::clock_tree_built 1
-read_sdc $views/func_views.sdc
+read_sdc $::env(VIEWS_SDC)
 read_spef $::env(RESULTS)/final.spef
 
 write_timing_model -library_name ${::env(TOP)}_$corner $views/${::env(TOP)}_$corner.lib

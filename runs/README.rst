@@ -6,30 +6,38 @@ Each row is one run of the layout from the placed database, with the RTL and syn
 both modes, on extracted wires from detailed routing on (on global routes and placement
 before). Overflow is the count of global-route edges over their capacity less the 25%
 adjustment; every such edge still had free tracks. Markers are those of the router's own
-check of the final database. Area is standard-cell area with taps, without fill.
+check of the final database. Area is the design area of the standard cells with taps and
+of the macros, without fill.
 
-===  ==============================  ===============  ========  =========  =============  ========  ==========  ======  ===========================
-run  stage reached                   setup SS         TNS       hold SS    hold FF        overflow  markers     area    record
-===  ==============================  ===============  ========  =========  =============  ========  ==========  ======  ===========================
-1    clock tree, global route        +27.5 ps (GR)    0         +24.4 ps   +10.2 ps       129       not routed  15,039  ``memory_clocks.rst``
-2    detailed route                  +11.4 ps (GR)    0         +30.2 ps   +10.0 ps       169       stopped     15,664  ``first_route.rst``
-3    GDS                             +7.7 ps          0         +20.3 ps   +4.6 ps        154       6,658       15,498  ``first_route.rst``
-4    GDS, grid centred               +7.8 ps          0         +20.3 ps   +4.6 ps        154       448         15,498  ``first_route.rst``
-5    GDS, macros one site apart      +17.3 ps         0         +27.0 ps   +9.7 ps        176       2           15,661  ``first_route.rst``
-6    GDS, two sites, port buffers    +22.3 ps         0         +16.8 ps   +7.2 ps        123       0           15,608  ``first_route.rst``
-7    GDS, RTL with lane copies       +20.6 ps         0         +15.3 ps   +2.5 ps        93        0           16,063  ``signoff.rst``
-===  ==============================  ===============  ========  =========  =============  ========  ==========  ======  ===========================
+===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
+run  stage reached                   setup SS         TNS       hold SS    hold FF        overflow  markers     area      record
+===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
+1    clock tree, global route        +27.5 ps (GR)    0         +24.4 ps   +10.2 ps       129       not routed  15,039    ``memory_clocks.rst``
+2    detailed route                  +11.4 ps (GR)    0         +30.2 ps   +10.0 ps       169       stopped     15,664    ``first_route.rst``
+3    GDS                             +7.7 ps          0         +20.3 ps   +4.6 ps        154       6,658       15,498    ``first_route.rst``
+4    GDS, grid centred               +7.8 ps          0         +20.3 ps   +4.6 ps        154       448         15,498    ``first_route.rst``
+5    GDS, macros one site apart      +17.3 ps         0         +27.0 ps   +9.7 ps        176       2           15,661    ``first_route.rst``
+6    GDS, two sites, port buffers    +22.3 ps         0         +16.8 ps   +7.2 ps        123       0           15,608    ``first_route.rst``
+7    GDS, RTL with lane copies       +20.6 ps         0         +15.3 ps   +2.5 ps        93        0           16,063    ``signoff.rst``
+8    GDS, grid cut pitch             +18.4 ps         0         not kept   +6.3 ps        not kept  0           not kept  ``signoff.rst``
+9    GDS, chains restitched          +26.3 ps         0         +17.3 ps   +8.4 ps        not kept  0           16,203    ``signoff.rst``
+10   GDS, output buffers, ECO hold   +16.8 ps         0         +26.1 ps   +9.7 ps        98        0           16,107    ``signoff.rst``
+===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
-Runs 3 and 7 went through the whole sign-off (``signoff.rst``). Run 7 is the first on the
-RTL that copies the high-fanout registers of both fixed-latency paths (49,912 synthesized
-cells against 46,917), so its outline is larger.
+Runs 3, 7, 8, 9 and 10 went through the whole sign-off (``signoff.rst``). Run 7 is the first
+on the RTL that copies the high-fanout registers of both fixed-latency paths (49,912
+synthesized cells against 46,917), so its outline is larger.
 
 Run 8 is run 7's flow with the macro grid's cut pitch and the listed crossings and unread
-inputs (commit ``17bc372``): setup +18.4 ps at SS and hold +6.3 ps at FF in the flow's own
-extraction, no router marker. Its whole sign-off run (``signoff run --record``, 57 minutes at
-``-j 8``) read setup +24.6 ps and hold +5.6 ps, and passed every check but ``crossings``,
-where chain 0 ran from the first stage of ``u_cfg.g_error_sync[1]`` into the lockup latch.
-DRC passed with the grid changes. The stitching was fixed afterwards (``1fb307d``) and not
-signed off again. The own checks on run 8: scan shift of 12 chains of 986 and 987 flops,
-four-state outputs on RTL and netlist, idle power 5.0% of full load (1.120 of 22.208 mW at
-TT), stage report with the least judged stage at 73.4% and 19 loads at most.
+inputs (commit ``17bc372``). Its sign-off failed only ``crossings``, where chain 0 ran from
+the first stage of a synchronizer into the lockup latch. Run 9 has the chains restitched
+(``1fb307d``) and was rebuilt from RTL in a fresh build folder. Its sign-off passed
+``crossings`` and failed ``electrical`` on ``scan_out[9]``, which met its last flop's net
+with no buffer, and was stopped there. Run 10 buffers every output port in the clock tree
+stage and repairs hold to 3 ps in the ECO stage (``d9c102a``). The flow's figures of runs 8
+and 9 are from their stage logs; the logs of run 8's global route and area were not kept.
+
+Run 10's database went through sign-off twice: once with the crossing still in
+``signoff/pending`` (every check passed, and ``crossings`` failed because nothing failed
+under the row) and once with the row removed, which gave ``SIGNOFF PASS`` (57 minutes at
+``-j 8``). ``signoff.csv`` holds that run's figures.

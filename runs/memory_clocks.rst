@@ -38,3 +38,9 @@ slew of 116 ps at the memory pins and no control over where the memories sit in 
 The stage keeps the plan's form: fixed root gates and a buffer for each memory pin, fed from
 the earliest tree net within 40 um of the buffer. Its slew at ``u_lat_in`` is open (see
 ``signoff.rst``).
+
+On the routed layout of run 10, ``make clock-report`` read the memory clock pins at 289 to
+357 ps at SS (340 ps on average) against 291 to 339 ps (301 ps on average) at the registers.
+The memories are therefore not clocked ahead of the registers as the stage means them to
+be: the nets within 40 um that feed their buffers lie about as deep in the tree as the
+registers' leaves. Timing met with this, and the arrival was not tuned further.

@@ -1,7 +1,7 @@
 Sign-off of the routed block
 ============================
 
-Two whole runs of ``signoff run signoff/fpn_merge.toml`` were made on routed layouts.
+Whole runs of ``signoff run signoff/fpn_merge.toml`` were made on the routed layouts of runs 3, 7, 8, 9 and 10.
 
 Run 3 (first route)
 -------------------
@@ -78,3 +78,86 @@ Of the failures, structure and crossings lie in the sign-off configuration and t
 register bits need an ``[[allow]]`` entry with the register map's reason, and the four error
 and busy flags need ``[[crossing]]`` entries (sign-off's draft names them
 ``synchroniser``).
+
+Run 8 (grid cut pitch, listed crossings)
+----------------------------------------
+
+The configuration listed the unread register bits and the four flag crossings, and the macro
+grid's connection took the core's cut pitch. The run (``--record``, 57 minutes at ``-j 8``)
+read setup +24.6 ps and hold +5.6 ps and passed 27 groups, DRC among them. One failed::
+
+  FAIL  crossings
+        chain 0 ran from u_cfg.g_error_sync[1].u_error_sync.stage1 into scan_lockup_0
+
+The scan stage had ordered the flops by place alone, so a synchronizer's first stage could
+end a chain's ``cfg_clk`` part, ahead of the lockup latch. ``flow/scan_stitch.tcl`` now
+keeps the two stages of every ``sync_2ff`` together in one chain, first then second.
+
+Run 9 (chains restitched)
+-------------------------
+
+The layout was rebuilt from RTL with the new stitching. ``crossings`` failed only because
+``signoff/pending`` still listed it, and a new item failed::
+
+  FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[9]
+
+Each ``scan_out`` port sits on the net of its chain's last flop, which also feeds logic. On
+the other chains and on the functional outputs, timing repair had put a buffer in front of
+the port, by chance. The clock tree stage now runs ``buffer_ports`` on outputs as well as
+inputs. The flow's hold at FF was +0.4 ps after routing, and run 8 had shown sign-off 0.7 ps
+below the flow at FF, so the ECO stage now repairs hold up to 3 ps (``ECO_HOLD_MARGIN``).
+The run was stopped after these results.
+
+Run 10 (output buffers, ECO hold)
+---------------------------------
+
+=================  ==============  ==============
+figure             run 8           run 10
+=================  ==============  ==============
+setup, worst       +24.6 ps        +23.6 ps
+hold, worst        +5.6 ps         +9.3 ps
+cell area          10,118 um2      10,171 um2
+total power        100.42 mW       100.29 mW
+=================  ==============  ==============
+
+Every group passed but ``crossings``, whose only failing item was the pending row itself::
+
+  FAIL  crossings    7 of 8 items passed
+        fail pending/*: nothing fails under the pending row fpn_merge:crossings: remove the row
+  SIGNOFF FAIL fpn_merge (not signed off): 27 passed; failed: crossings
+
+The row was removed and ``--only crossings`` passed 7 of 7 items.
+
+Run 10, second sign-off
+-----------------------
+
+With ``signoff/pending`` empty, the same database passed every group::
+
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS fpn_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+mode   setup SS    hold SS     setup TT    hold TT     setup FF    hold FF
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+func   +23.6 ps    +26.7 ps    +195.8 ps   +16.5 ps    +244.9 ps   +9.3 ps
+shift  +4,802 ps   +26.7 ps    +4,856 ps   +16.5 ps    +4,886 ps   +9.3 ps
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup path at SS runs from a smoothing window slot to a product register
+(``u_smooth.window_slot[102]`` to ``u_smooth.products[558]``), and the worst hold path at FF
+between two entries of the lateral weight queue, a scan path in capture mode. Port skew was
+at most 8.9 ps against 44.5 ps at the ``clk`` port registers, and clock-pin slew 40 ps at TT
+against 60 ps. The static drop was 2.97% on VDD and 2.60% on VSS against 3%, both worst at
+``u_smooth_psum0``; this is the smallest margin of the run, and it rests on the SRAM powers
+of the specification. Coverage read 100% of lines and 99.6% of branches, and the mutants
+check caught 27 of 30 (18 of 20 in control logic) with the five survivors of
+``doc/verification.rst``. DRC judged 59 of the die's 294 windows, as the command does by
+default.

@@ -41,3 +41,7 @@ Run 10's database went through sign-off twice: once with the crossing still in
 ``signoff/pending`` (every check passed, and ``crossings`` failed because nothing failed
 under the row) and once with the row removed, which gave ``SIGNOFF PASS`` (57 minutes at
 ``-j 8``). ``signoff.csv`` holds that run's figures.
+
+A rebuild of commit ``c5a1daf`` with ``make gds views`` from a clean clone and an empty build
+folder gave the same final DEF, netlist, SPEF and chain file byte for byte as the signed-off
+build. The GDS differed only in the dates of its library and cell header records.

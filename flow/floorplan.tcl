@@ -41,6 +41,41 @@ set macro_row {
 set halo $::env(MACRO_HALO)
 set m4_pitch [expr {double([lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]) / $units}]
 set channel $::env(MACRO_CHANNEL)
+set strap_pitch $::env(PDN_STRAP_PITCH)
+set strap_width $::env(PDN_STRAP_WIDTH)
+
+# west and east ends of the supply rails of a macro, in um from its west edge
+proc supply_rail_span {master} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set west ""
+  set east ""
+  foreach net {VDD VSS} {
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low [expr {double([$box xMin]) / $units}]
+        set high [expr {double([$box xMax]) / $units}]
+        if {$west eq "" || $low < $west} { set west $low }
+        if {$east eq "" || $high > $east} { set east $high }
+      }
+    }
+  }
+  return [list $west $east]
+}
+
+# the m9 straps of both nets stand every half pitch from a quarter pitch inside the core
+# (flow/pdn.tcl); a rail end needs 0.1 um from a strap's edge
+proc rails_clear {rails x} {
+  global margin strap_pitch strap_width
+  set step [expr {$strap_pitch / 2}]
+  foreach end $rails {
+    set offset [expr {fmod($x + $end - $margin - $strap_pitch / 4, $step)}]
+    if {$offset < $strap_width / 2 + 0.1 || $offset > $step - $strap_width / 2 - 0.1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set core_top [expr {$core_height + $margin}]
 set x [expr {$margin + $::env(MACRO_WEST_OFFSET)}]
 set pins_west_of_gap 0
@@ -49,13 +84,49 @@ foreach {column orientation} $macro_row {
   if {$x > $margin + $::env(MACRO_WEST_OFFSET) && ($pins_west_of_gap || $pins_east_of_gap)} {
     set x [expr {$x + $channel}]
   }
-  set y $core_top
   set column_width 0
+  set rails {}
   foreach wrapper $column {
     set inst [$block findInst $wrapper.u_macro]
     if {$inst eq "NULL"} {
       error "macro $wrapper.u_macro not found"
     }
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $units}]
+    set column_width [expr {max($column_width, $width)}]
+    foreach {west east} [supply_rail_span $master] {
+      if {$orientation eq "MY"} {
+        lassign [list [expr {$width - $east}] [expr {$width - $west}]] west east
+      }
+      lappend rails $west $east
+    }
+  }
+
+  # a column narrower than two strap pitches is moved east until its centre lies on an m9
+  # strap, so that the other net's straps cross it near both ends and every m4 rail of the
+  # macro is fed at two or three points. Off centre, one strap of each net fed a register
+  # file's rails from one end, and its supply dropped 50% more.
+  if {$column_width < 2 * $strap_pitch} {
+    set strap_step [expr {$strap_pitch / 2}]
+    set centre [expr {$x + $column_width / 2 - $margin - $strap_pitch / 4}]
+    set move [expr {$strap_step * ceil($centre / $strap_step - 0.01) - $centre}]
+    set x [expr {$x + $move}]
+  }
+
+  # where a strap covers the end of a macro's m4 rail, the via stack is cut to the overlap,
+  # and a width that is an even multiple of the minimum breaks M5.W.3, so the ends of every
+  # rail must lie clear of the straps
+  set steps 0
+  while {![rails_clear $rails $x]} {
+    if {$column_width < 2 * $strap_pitch || [incr steps] > $strap_pitch / $site_width} {
+      error "the supply rails of $column lie under a strap's edge at x [format %.3f $x]"
+    }
+    set x [expr {$x + $site_width}]
+  }
+
+  set y $core_top
+  foreach wrapper $column {
+    set inst [$block findInst $wrapper.u_macro]
     set master [$inst getMaster]
     set width [expr {double([$master getWidth]) / $units}]
     set height [expr {double([$master getHeight]) / $units}]
@@ -70,7 +141,6 @@ foreach {column orientation} $macro_row {
     }
     $inst setPlacementStatus FIRM
     set y [expr {$y - 2 * $halo}]
-    set column_width [expr {max($column_width, $width)}]
   }
   # two sites more keep macros that stand back to back further apart than the 72 nm that
   # their obstructions need as wide metal on m4

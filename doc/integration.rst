@@ -41,7 +41,7 @@ VDD and VSS are block pins on M9: vertical straps of 0.8 um at a pitch of 7.2 um
 Clocks and resets
 -----------------
 
-``clk`` (889 ps) and ``cfg_clk`` (4.0 ns) are independent. The macro's clock tree starts at the pins; the insertion delay from the Liberty models must be balanced against the NPU flops that talk to the streams. On the routed layout of run 10 at SS (``make clock-report``), ``clk`` reaches its registers 291 to 339 ps after the pin (301 ps on average) and the memory clock pins 289 to 357 ps after it, and ``cfg_clk`` reaches its registers 104 to 108 ps after the pin. Port budgets were met counted from the mean arrival at the port registers: 400 ps of input delay on the feature, skip and output-ready inputs, 490 ps on the weight inputs, 445 ps of output delay, and 1.6 ns each way on the register port.
+``clk`` (889 ps) and ``cfg_clk`` (4.0 ns) are independent. The macro's clock tree starts at the pins; the insertion delay from the Liberty models must be balanced against the NPU flops that talk to the streams. On the routed layout of run 12 at SS (``make clock-report``), ``clk`` reaches its registers 283 to 369 ps after the pin (293 ps on average) and the memory clock pins 264 to 400 ps after it, and ``cfg_clk`` reaches its registers 131 to 135 ps after the pin. Port budgets were met counted from the mean arrival at the port registers: 400 ps of input delay on the feature, skip and output-ready inputs, 490 ps on the weight inputs, 445 ps of output delay, and 1.6 ns each way on the register port.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and may be asserted and released independently. The outcome of each reset alone is in ``doc/interface.rst``. Every stream must start again at the beginning of a level after ``rst_n``.
 

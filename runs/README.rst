@@ -22,9 +22,11 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 8    GDS, grid cut pitch             +18.4 ps         0         not kept   +6.3 ps        not kept  0           not kept  ``signoff.rst``
 9    GDS, chains restitched          +26.3 ps         0         +17.3 ps   +8.4 ps        not kept  0           16,203    ``signoff.rst``
 10   GDS, output buffers, ECO hold   +16.8 ps         0         +26.1 ps   +9.7 ps        98        0           16,107    ``signoff.rst``
+11   GDS, register files centred     +17.0 ps         0         +17.3 ps   +6.0 ps        not kept  0           16,208    ``macro_supply.rst``
+12   GDS, rail ends clear of straps  +20.2 ps         0         +11.4 ps   +4.6 ps        83        0           16,076    ``macro_supply.rst``
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
-Runs 3, 7, 8, 9 and 10 went through the whole sign-off (``signoff.rst``). Run 7 is the first
+Runs 3, 7, 8, 9, 10 and 12 went through the whole sign-off (``signoff.rst``). Run 7 is the first
 on the RTL that copies the high-fanout registers of both fixed-latency paths (49,912
 synthesized cells against 46,917), so its outline is larger.
 
@@ -40,8 +42,11 @@ and 9 are from their stage logs; the logs of run 8's global route and area were 
 Run 10's database went through sign-off twice: once with the crossing still in
 ``signoff/pending`` (every check passed, and ``crossings`` failed because nothing failed
 under the row) and once with the row removed, which gave ``SIGNOFF PASS`` (57 minutes at
-``-j 8``). ``signoff.csv`` holds that run's figures.
+``-j 8``). A later draw of DRC windows found 16 markers on it at a macro edge, and runs 11
+and 12 moved macros to clear them and to cut the register files' supply drop from 2.97% to
+1.98% (``macro_supply.rst``). Run 12 gave ``SIGNOFF PASS``, and ``signoff.csv`` holds its
+figures.
 
-A rebuild of commit ``c5a1daf`` with ``make gds views`` from a clean clone and an empty build
+A rebuild of run 10's commit ``c5a1daf`` with ``make gds views`` from a clean clone and an empty build
 folder gave the same final DEF, netlist, SPEF and chain file byte for byte as the signed-off
 build. The GDS differed only in the dates of its library and cell header records.

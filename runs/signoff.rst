@@ -1,7 +1,7 @@
 Sign-off of the routed block
 ============================
 
-Whole runs of ``signoff run signoff/fpn_merge.toml`` were made on the routed layouts of runs 3, 7, 8, 9 and 10.
+Whole runs of ``signoff run signoff/fpn_merge.toml`` were made on the routed layouts of runs 3, 7, 8, 9, 10 and 12.
 
 Run 3 (first route)
 -------------------
@@ -161,3 +161,53 @@ of the specification. Coverage read 100% of lines and 99.6% of branches, and the
 check caught 27 of 30 (18 of 20 in control logic) with the five survivors of
 ``doc/verification.rst``. DRC judged 59 of the die's 294 windows, as the command does by
 default.
+
+A later draw of DRC windows (``--seed 3``) found 16 M5.W.3 markers on this layout, at the
+west end of ``u_mbank3``'s supply rails, outside the windows of the run above
+(``macro_supply.rst``).
+
+Run 12 (register files centred, rail ends clear of straps)
+----------------------------------------------------------
+
+The floorplan change of ``macro_supply.rst`` gave a new layout, which passed every group::
+
+  PASS  slack        45 of 45 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS fpn_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+mode   setup SS    hold SS     setup TT    hold TT     setup FF    hold FF
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+func   +26.5 ps    +14.7 ps    +196.2 ps   +9.3 ps     +252.3 ps   +6.0 ps
+shift  +4,785 ps   +14.7 ps    +4,853 ps   +9.3 ps     +4,883 ps   +6.0 ps
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+
+=================  ==============  ==============
+figure             run 10          run 12
+=================  ==============  ==============
+setup, worst       +23.6 ps        +26.5 ps
+hold, worst        +9.3 ps         +6.0 ps
+IR drop VDD, VSS   2.97%, 2.60%    1.98%, 1.88%
+cell area          10,171 um2      10,140 um2
+total power        100.29 mW       100.80 mW
+=================  ==============  ==============
+
+The worst setup path at SS runs from the merge's sum register into a requantizer product
+(``u_merge.sum[140]`` to ``u_merge.g_lane[2].u_requant.product_low[38]``). The worst hold, at
+FF, is from ``scan_in[2]`` into the scan input of ``u_merge.sum[133]``. Port skew was at most
+9.4 ps at the ``clk`` port registers against 44.5 ps, and clock-pin slew 33 ps at TT. Coverage
+read 100% of lines and 99.6% of branches, and the mutants check caught 27 of 30 (18 of 20 in
+control logic) with the five survivors of ``doc/verification.rst``.
+
+DRC judges 59 of the die's 294 windows in a run. Six more draws on this layout
+(``signoff run --only drc --seed N`` for N = 2 to 7, each in a folder of its own) passed as
+well. The draws may overlap, so part of the die was not checked by any of them.
+
+The own checks passed on run 12: scan shift of 12 chains, four-state outputs, idle power
+5.3% of full load (1.193 of 22.606 mW), least judged stage 75.9% with 19 loads at most, and
+the clock report. The clock report read a ``clk`` register skew of 86.5 ps against its
+budget of 88.9 ps (47.9 ps on run 10), the smallest margin of the own checks; the latest
+registers were not traced to a branch of the tree.

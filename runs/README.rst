@@ -50,3 +50,5 @@ figures.
 A rebuild of run 10's commit ``c5a1daf`` with ``make gds views`` from a clean clone and an empty build
 folder gave the same final DEF, netlist, SPEF and chain file byte for byte as the signed-off
 build. The GDS differed only in the dates of its library and cell header records.
+The same held for run 12 (commit ``976846c``), rebuilt after a clean-clone run of
+``.ci/run``, which passed.

@@ -209,5 +209,8 @@ well. The draws may overlap, so part of the die was not checked by any of them.
 The own checks passed on run 12: scan shift of 12 chains, four-state outputs, idle power
 5.3% of full load (1.193 of 22.606 mW), least judged stage 75.9% with 19 loads at most, and
 the clock report. The clock report read a ``clk`` register skew of 86.5 ps against its
-budget of 88.9 ps (47.9 ps on run 10), the smallest margin of the own checks; the latest
-registers were not traced to a branch of the tree.
+budget of 88.9 ps (47.9 ps on run 10), the smallest margin of the own checks. The late end
+is 12 sequencer registers (``u_seq.smooth_row_bank``, ``u_seq.drain_group`` and a
+``u_seq.smooth_channel`` bit) at 368 to 369 ps, against 340 ps or less at every other
+register; they share one branch of the tree, which the builder balanced coarsely against
+the rest. Timing met with it, and the tree was not changed.

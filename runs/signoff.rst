@@ -212,5 +212,5 @@ the clock report. The clock report read a ``clk`` register skew of 86.5 ps again
 budget of 88.9 ps (47.9 ps on run 10), the smallest margin of the own checks. The late end
 is 12 sequencer registers (``u_seq.smooth_row_bank``, ``u_seq.drain_group`` and a
 ``u_seq.smooth_channel`` bit) at 368 to 369 ps, against 340 ps or less at every other
-register; they share one branch of the tree, which the builder balanced coarsely against
-the rest. Timing met with it, and the tree was not changed.
+register; they sit behind two of the inferred clock gates, whose gated branches the builder
+balanced only coarsely against the rest. Timing met with it, and the tree was not changed.

@@ -71,3 +71,8 @@ fakeregfile_64x64 = 3.0
 figure = "pixel_cycles_at_4_lanes"
 value = "bench_pixel_cycles * bench_lanes / 4"
 max = 1120
+
+[[goal]]
+figure = "die_area_um2"
+min = 26943
+max = 26944

@@ -14,7 +14,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(RESULTS)/scan_chains.txt
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check
+.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test
 
 own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check
 
@@ -191,3 +191,29 @@ own-check-tests:
 	$(call expect_faults,clock-report,tests/cases/clock_report_bad,\
 	  CLOCK_DB=tests/cases/clock_report_bad/layout.def CLOCK_SPEF= CLOCK_SDC=tests/cases/clock_report_bad/clock.sdc,\
 	  "FAULT: utilization" "FAULT: clk registers: insertion delay" "FAULT: clk registers: skew" "FAULT: cfg_clk: no register clock pins")
+
+# a copy of the routed layout with WIDTH bit 3 of the register file wired to its clk register
+# past the launch copy, which crossings must refuse and name. it needs the routed layout, so
+# CI does not run it
+CROSSING_CONFIG ?= signoff/$(DESIGN).toml
+CROSSING_DEF ?= $(RESULTS)/final.def
+CROSSING_FROM ?= u_cfg.width_reg[3]
+CROSSING_TO ?= u_cfg.width[3]
+CROSSING_BYPASS ?= u_cfg.launch_width[3]
+CROSSING_BAD = $(CHECKS)/bad/crossing
+
+crossing-test:
+	@rm -rf $(CROSSING_BAD) && mkdir -p $(CROSSING_BAD)/layout
+	@LAYOUT_DEF=$(CROSSING_DEF) BAD_DEF=$(CROSSING_BAD)/layout/final.def CROSSING_FROM='$(CROSSING_FROM)' \
+	  CROSSING_TO='$(CROSSING_TO)' CROSSING_BYPASS='$(CROSSING_BYPASS)' \
+	  $(CHECK_PNR) scripts/crossing_bad.tcl > $(CROSSING_BAD)/layout.log 2>&1 \
+	  && grep '^crossing:' $(CROSSING_BAD)/layout.log \
+	  || { tail -5 $(CROSSING_BAD)/layout.log; echo "FAIL: no bad layout from $(CROSSING_DEF)"; exit 1; }
+	@if signoff run $(CROSSING_CONFIG) --only crossings -D layout=$(CROSSING_BAD)/layout --out $(CROSSING_BAD)/signoff \
+	    > $(CROSSING_BAD)/signoff.log 2>&1; then \
+	  echo "FAIL: crossings accepted $(CROSSING_FROM) to $(CROSSING_TO), see $(CROSSING_BAD)/signoff.log"; exit 1; \
+	fi
+	@grep -q '^SIGNOFF FAIL' $(CROSSING_BAD)/signoff.log \
+	  && grep 'fail unlisted/' $(CROSSING_BAD)/signoff.log | grep -q -F '$(CROSSING_FROM) (cfg_clk) to $(CROSSING_TO) (clk)' \
+	  || { echo "FAIL: crossings did not name $(CROSSING_FROM) to $(CROSSING_TO), see $(CROSSING_BAD)/signoff.log"; exit 1; }
+	@echo "ok: crossings rejected $(CROSSING_FROM) to $(CROSSING_TO):"; grep 'fail unlisted/' $(CROSSING_BAD)/signoff.log | sed 's/^ */  /'

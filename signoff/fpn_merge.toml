@@ -1,10 +1,13 @@
 include = "signoff/fpn_merge.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/fpn_merge/layout"
+
 [files]
 synth = "build/fpn_merge/synth/synth.v"
-def = "build/fpn_merge/layout/final.def"
-gds = "build/fpn_merge/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -64,5 +67,5 @@ reason = "start request of the run handshake, taken into clk by u_cfg.u_request_
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.*"]
-reason = "run parameters are held while the start toggle crosses and are copied into clk registers after its synchronizer"
+from = ["u_cfg.launch_channels", "u_cfg.launch_height", "u_cfg.launch_width", "u_cfg.launch_strips", "u_cfg.launch_coarse_enable", "u_cfg.launch_coarse_shift"]
+reason = "the launch copy of the run parameters is held while the start toggle crosses and is copied into clk registers after its synchronizer"

@@ -112,7 +112,7 @@ views: gds
 	@cp $(RESULTS)/final.gds $(VIEWS)/$(DESIGN).gds
 	@cp $(RESULTS)/final.spef $(VIEWS)/$(DESIGN).spef
 	@cp $(RESULTS)/final.v $(VIEWS)/$(DESIGN).v
-	@cp $(RESULTS)/scan_chains.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
+	@cp $(RESULTS)/scan_chains_cts.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
 	@cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
 	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 	@ls $(VIEWS)

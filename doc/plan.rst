@@ -130,7 +130,7 @@ mode        SDC                   clocks                             case analys
 ``shift``   constraints/shift.sdc both 10 ns                         ``test_mode`` = 1, ``scan_en`` = 1
 ==========  ====================  =================================  ==========================================
 
-Full scan uses 12 chains (``scan_in[11:0]``, ``scan_out[11:0]``), declared in the RTL with the outputs tied low and stitched after global placement. A chain does not change clock domain without a lockup latch, and no chain ends on a synchronizer's first stage.
+Full scan uses 12 chains (``scan_in[11:0]``, ``scan_out[11:0]``), declared in the RTL with the outputs tied low and stitched after global placement along bands of the core. A chain does not change clock domain without a lockup latch, and no chain ends on a synchronizer's first stage. Once the clock tree is built, each run of 32 neighbouring flops of a chain is put in order of falling clock arrival, so that a shift link within the run never captures later than it launches, and only the link from one run into the next may need hold repair. The order after the tree is written to ``scan_chains_cts.txt``.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -142,7 +142,7 @@ With no level running the sequencer closes all nine root gates, three cycles aft
 Clock tree
 ~~~~~~~~~~
 
-The tree is built after placement with LVT buffers (``BUFx4`` to ``BUFx12f``, a ``BUFx16f`` at the root) on M5 wires and a skew target of 30 ps. The root gates and their enable registers are placed in a row beside the ``clk`` pin and fixed before the tree is built. The memory clock pins are taken off the tree while it is built, because the builder would give the memories a tree of their own, and each gets its own buffer below the macro, fed from the register tree.
+The tree is built after placement with LVT buffers (``BUFx4`` to ``BUFx12f``, a ``BUFx16f`` at the root) on M5 wires and a skew target of 30 ps. The root gates and their enable registers are placed in a row beside the ``clk`` pin and fixed before the tree is built. The memory clock pins are taken off the tree while it is built, because the builder would give the memories a tree of their own. Each then gets a buffer in the first row below its pin and a second buffer beside the tree net that feeds it, so that the long wire between them loads no register branch, and no tree net feeds more than two memories. The feeding net is chosen by its arrival so that the memories are clocked 100 ps ahead of the mean register arrival at SS, and is taken a level up while a pin is still later than that. The early memory clock covers most of the 50 ps hold that the memories ask at their inputs, and gives the register-file read paths, the tightest SRAM paths, the same time; writes into the memories have over 250 ps of setup to spare.
 
 The routed tree is held to two budgets at SS, measured by ``make clock-report``. The insertion delay at every register and memory clock pin must stay below half the period (444 ps for ``clk``), because the 5% derate on the unshared part of the tree grows with it and the NPU's tree must match it at the macro's ports. The skew between the registers of one clock must stay below 10% of the period (89 ps for ``clk``), because skew beyond that is taken from the stages that must use 60% of the period. Memory clock pins are judged on insertion delay only, since their arrival is set by the buffer and its feeding net.
 
@@ -179,7 +179,7 @@ pos.  macros, west to east                              logic below and beside
 6                                                       output FIFO at the east edge
 ====  ================================================  ===========================================
 
-The SRAM pins are on one vertical edge on M4, so each macro is mirrored about the vertical axis to face the logic that uses it, facing pairs share one pin channel, and no macro is rotated. The weight registers and the sequencer sit at the south centre, between the south pins and both arrays. Macros keep a halo that leaves no standard-cell row narrower than the tap distance of 30 um.
+The SRAM pins are on one vertical edge on M4, so each macro is mirrored about the vertical axis to face the logic that uses it, and facing pairs share one pin channel. Every macro is also mirrored about the horizontal axis (``MX`` with the pins west, ``R180`` with them east), which brings its clock pin to the south end of the pin edge, next to the rows, where its clock buffer stands. The weight registers and the sequencer sit at the south centre, between the south pins and both arrays. Macros keep a halo that leaves no standard-cell row narrower than the tap distance of 30 um.
 
 Power grid
 ----------

@@ -97,65 +97,121 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
 
-# each memory clock pin gets a buffer of its own, fed from the tree of its clock at the
-# earliest net driven within reach of the buffer; an early memory clock eases the 50 ps hold
-# that the memories ask at their inputs and gives the read paths time
+# clock arrivals on the built tree, at the slow corner
+estimate_parasitics -placement
+proc arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $arrival]} { return "" }
+  return $arrival
+}
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# mean arrival at the register clock pins of clk
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set clocks [get_property [get_pins [pin_name $pin]] clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} continue
+  set value [arrival [pin_name $pin]]
+  if {$value eq ""} continue
+  set total [expr {$total + $value}]
+  incr count
+}
+set register_mean [expr {$total / $count}]
+puts [format "clk registers: %d, mean arrival %.1f ps" $count $register_mean]
+
+# each memory clock pin gets a buffer beside it, and a second one at the tree net that feeds
+# it, so that the long wire stays off the tree. The feeding net is chosen by its arrival, so
+# that the memory is clocked MEMORY_CLOCK_LEAD ahead of the mean register, and taken a level
+# up while the pin is still late. The early clock eases the 50 ps hold that the memories ask
+# at their inputs and gives the read paths the time.
 proc tree_nets {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
-      }
+      if {![is_clock_buffer $inst] || [string match memory_clock* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
     }
   }
   return $nets
 }
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      return [list $x $y]
-    }
-  }
-  return ""
-}
-set reach [expr {$::env(MEMORY_CLOCK_REACH) * $units}]
-set feeds {}
+set target [expr {$register_mean - $::env(MEMORY_CLOCK_LEAD)}]
+set halo [expr {round($::env(MACRO_HALO) * $units)}]
+set feeds_on [dict create]
+set memory_buffers {}
 foreach {iterm root} $memory_clocks {
-  # the buffer stands in the rows just south of the macro, below its pin edge
+  # the buffer stands in the first row south of the macro, at its clock pin
   lassign [$iterm getAvgXY] found spot_x spot_y
-  set spot_y [expr {[[[$iterm getInst] getBBox] yMin] - 2 * $row_height}]
-  set nearest $root
-  set nearest_distance ""
-  set earliest ""
-  foreach net [lrange [tree_nets $root] 1 end] {
-    set location [driver_location $net]
-    if {$location eq ""} continue
-    lassign $location x y
-    set distance [expr {abs($x - $spot_x) + abs($y - $spot_y)}]
-    if {$nearest_distance eq "" || $distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-    if {$earliest eq "" && $distance <= $reach} {
-      set earliest $net
+  set spot_y [expr {[[[$iterm getInst] getBBox] yMin] - $halo - $row_height}]
+
+  # the wire costs about 0.4 ps a micron on top of the two buffers
+  set best ""
+  foreach net [tree_nets $root] {
+    set driver [driver_pin $net]
+    if {$driver eq "" || ([dict exists $feeds_on [$net getName]] && [dict get $feeds_on [$net getName]] >= 2)} continue
+    set value [arrival [pin_name $driver]]
+    if {$value eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {double(abs($x - $spot_x) + abs($y - $spot_y)) / $units}]
+    set miss [expr {abs($value + $::env(MEMORY_CLOCK_PATH) + 0.4 * $distance - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net $x $y]
     }
   }
-  lappend feeds $iterm [expr {$earliest eq "" ? $nearest : $earliest}] $spot_x $spot_y
-}
-foreach {iterm best spot_x spot_y} $feeds {
-  $iterm connect $best
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best eq ""} {
+    error "no tree net can feed [pin_name $iterm]"
+  }
+  lassign $best miss feed feed_x feed_y
+  dict incr feeds_on [$feed getName]
+  $iterm connect $feed
+  set name [pin_name $iterm]
   insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins [get_pins $name] \
     -location [list [expr {double($spot_x) / $units}] [expr {double($spot_y) / $units}]] \
     -buffer_name memory_clock -net_name memory_clock_net
+  set buffer_input ""
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} { set buffer_input [[$pin getInst] findITerm A] }
+  }
+  insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins [get_pins [pin_name $buffer_input]] \
+    -location [list [expr {double($feed_x) / $units}] [expr {double($feed_y) / $units}]] \
+    -buffer_name memory_clock_feed -net_name memory_clock_feed_net
+  set feed_input [[driver_pin [$buffer_input getNet]] getInst]
+  set feed_input [$feed_input findITerm A]
+  estimate_parasitics -placement
+  for {set step 0} {$step < 3 && [arrival $name] > $target + 10} {incr step} {
+    set driver [driver_pin [$feed_input getNet]]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $feed_input disconnect
+    $feed_input connect $parent
+    estimate_parasitics -placement
+  }
+  lappend memory_buffers $iterm
+  puts [format "memory clock %s: fed from %s, arrival %.1f ps" $name [[$feed_input getNet] getName] [arrival $name]]
 }
-puts "memory clock pins joined to the register tree: [expr {[llength $memory_clocks] / 2}]"
 detailed_placement
+estimate_parasitics -placement
+foreach iterm $memory_buffers {
+  puts [format "memory clock %s: arrival %.1f ps, aim %.1f ps" [pin_name $iterm] [arrival [pin_name $iterm]] $target]
+}
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -167,6 +223,141 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 report_scenes cts_built
+
+# scan chains, now that the clock arrivals are known. Within each run of SCAN_REORDER_RUN
+# neighbouring flops of one clock, the latest clock comes first, so that a shift link within
+# the run never captures later than it launches, and only the link between runs may need a
+# hold buffer.
+proc scan_input {inst} {
+  if {[string match scan_lockup* [$inst getName]]} { return [$inst findITerm D] }
+  return [$inst findITerm SI]
+}
+proc scan_output {inst} {
+  if {[string match scan_lockup* [$inst getName]]} { return [$inst findITerm Q] }
+  return [$inst findITerm QN]
+}
+# the scan input or lockup latch on a net, else the port buffer that drives scan_out
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} { return [list element $inst] }
+    if {[string match scan_lockup* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} { return [list element $inst] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    foreach term [$output getBTerms] {
+      if {[string match scan_out* [$term getName]]} { return [list end $iterm] }
+    }
+    set next [next_in_chain $output]
+    if {[lindex $next 0] ne "none"} { return $next }
+  }
+  foreach term [$net getBTerms] {
+    if {[string match scan_out* [$term getName]]} { return [list end $term] }
+  }
+  return none
+}
+proc clock_of {inst} {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  return [get_name [lindex $clocks 0]]
+}
+
+set chain_file [open $::env(RESULTS)/scan_chains_cts.txt w]
+set reordered 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  # the chain as stitched: elements from scan_in to scan_out
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $head
+  set elements {}
+  while 1 {
+    set next [next_in_chain $net]
+    if {[lindex $next 0] ne "element"} break
+    set inst [lindex $next 1]
+    if {[llength $elements] == 0} { set head [[scan_input $inst] getNet] }
+    lappend elements $inst
+    set net [[scan_output $inst] getNet]
+  }
+  if {[lindex $next 0] ne "end"} {
+    error "chain $chain does not reach scan_out\[$chain\]"
+  }
+  set tail [lindex $next 1]
+
+  # units: a synchronizer's first stage stays followed by its second
+  set units {}
+  foreach inst $elements {
+    if {[llength $units] && [regexp {^(.*)\.stage2} [$inst getName]] && [regexp {^(.*)\.stage1} [[lindex $units end 0] getName] -> wrapper] \
+        && [string first "$wrapper.stage2" [$inst getName]] == 0} {
+      lset units end [concat [lindex $units end] $inst]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+
+  # runs of one clock between lockup latches, cut every SCAN_REORDER_RUN units
+  set order {}
+  set run {}
+  set run_clock ""
+  foreach unit [concat $units [list END]] {
+    set flush 0
+    if {$unit eq "END"} {
+      set flush 1
+    } else {
+      set first [lindex $unit 0]
+      set clock [expr {[string match scan_lockup* [$first getName]] ? "lockup" : [clock_of $first]}]
+      if {$clock ne $run_clock || $clock eq "lockup" || [llength $run] >= $::env(SCAN_REORDER_RUN)} { set flush 1 }
+    }
+    if {$flush && [llength $run]} {
+      set keyed [lmap item $run { list [arrival [[lindex $item 0] getName]/CLK] $item }]
+      foreach item [lsort -real -decreasing -index 0 $keyed] {
+        lappend order {*}[lindex $item 1]
+      }
+      set run {}
+    }
+    if {$unit eq "END"} break
+    if {$clock eq "lockup"} {
+      lappend order {*}$unit
+      set run_clock ""
+    } else {
+      lappend run $unit
+      set run_clock $clock
+    }
+  }
+  if {[llength $order] != [llength $elements]} {
+    error "chain $chain: reordering lost elements"
+  }
+
+  # stitch in the new order
+  set previous $head
+  foreach inst $order {
+    set input [scan_input $inst]
+    if {[$input getNet] ne $previous} {
+      $input disconnect
+      $input connect $previous
+      incr reordered
+    }
+    set previous [[scan_output $inst] getNet]
+  }
+  if {[$tail getNet] ne $previous} {
+    $tail disconnect
+    $tail connect $previous
+  }
+
+  set flops [llength [lmap inst $order { if {[string match scan_lockup* [$inst getName]]} continue else { set inst } }]]
+  puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $flops"
+  set previous_clock ""
+  foreach inst $order {
+    if {[string match scan_lockup* [$inst getName]]} {
+      puts $chain_file "  [$inst getName] [[$inst getMaster] getName] $previous_clock lockup"
+    } else {
+      set previous_clock [clock_of $inst]
+      puts $chain_file "  [$inst getName] [[$inst getMaster] getName] $previous_clock inverting"
+    }
+  }
+}
+close $chain_file
+puts "scan links moved to a new order: $reordered"
+estimate_parasitics -placement
 
 # scan_en reaches every scan flop and is held by case analysis in both modes, and only
 # -case_ports gives it a buffer tree

@@ -27,16 +27,18 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $platform/openRoad/make_tracks.tcl
 
 # macro row along the north edge, west to east
-# R0 has the pins on the west edge; MY turns them east. Columns of two macros are stacked from the north edge.
+# MX has the pins on the west edge and R180 on the east, both with the clock pin at the south
+# end, next to the rows, where its buffer can stand. Columns of two macros are stacked from the
+# north edge.
 set macro_row {
-  u_lat_in                     MY
-  {u_lat_psum0 u_lat_psum1}    R0
-  u_skip                       R0
-  u_mbank0                     MY
-  u_mbank1                     R0
-  u_mbank2                     MY
-  u_mbank3                     R0
-  {u_smooth_psum0 u_smooth_psum1} R0
+  u_lat_in                     R180
+  {u_lat_psum0 u_lat_psum1}    MX
+  u_skip                       MX
+  u_mbank0                     R180
+  u_mbank1                     MX
+  u_mbank2                     R180
+  u_mbank3                     MX
+  {u_smooth_psum0 u_smooth_psum1} MX
 }
 set halo $::env(MACRO_HALO)
 set m4_pitch [expr {double([lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]) / $units}]
@@ -80,7 +82,7 @@ set core_top [expr {$core_height + $margin}]
 set x [expr {$margin + $::env(MACRO_WEST_OFFSET)}]
 set pins_west_of_gap 0
 foreach {column orientation} $macro_row {
-  set pins_east_of_gap [expr {$orientation eq "R0"}]
+  set pins_east_of_gap [expr {$orientation eq "MX"}]
   if {$x > $margin + $::env(MACRO_WEST_OFFSET) && ($pins_west_of_gap || $pins_east_of_gap)} {
     set x [expr {$x + $channel}]
   }
@@ -95,7 +97,7 @@ foreach {column orientation} $macro_row {
     set width [expr {double([$master getWidth]) / $units}]
     set column_width [expr {max($column_width, $width)}]
     foreach {west east} [supply_rail_span $master] {
-      if {$orientation eq "MY"} {
+      if {$orientation eq "R180"} {
         lassign [list [expr {$width - $east}] [expr {$width - $west}]] west east
       }
       lappend rails $west $east
@@ -145,7 +147,7 @@ foreach {column orientation} $macro_row {
   # two sites more keep macros that stand back to back further apart than the 72 nm that
   # their obstructions need as wide metal on m4
   set x [expr {$site_width * (ceil(($x + $column_width) / $site_width) + 2)}]
-  set pins_west_of_gap [expr {$orientation eq "MY"}]
+  set pins_west_of_gap [expr {$orientation eq "R180"}]
 }
 set east_room [expr {$core_width + $margin - $x - $halo}]
 if {$east_room < $::env(MIN_ROW_WIDTH)} {

@@ -31,8 +31,8 @@ set keepouts {}
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
-  if {[$macro getOrient] ni {R0 MY}} {
-    fault "macro $name is [$macro getOrient]; only R0 and MY keep its pins on a vertical edge without rotation"
+  if {[$macro getOrient] ni {R0 MY MX R180}} {
+    fault "macro $name is [$macro getOrient]; only R0, MY, MX and R180 keep its pins on a vertical edge"
   }
   # the floorplan takes a macro up to one m4 track down so that its pins lie on the tracks
   set flush_limit [expr {round(0.2 * $units)}]

@@ -11,12 +11,12 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog
 
 # the final netlist once the layout is routed, else the placed one
 LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
-CHAIN_FILE ?= $(RESULTS)/scan_chains.txt
+CHAIN_FILE ?= $(firstword $(wildcard $(RESULTS)/scan_chains_cts.txt) $(RESULTS)/scan_chains.txt)
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test
+.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test instance-report
 
-own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check
+own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check instance-report
 
 # cell models
 # the kit models only RVT, so LVT and SLVT are copies under their own names. Clock buffers
@@ -150,6 +150,15 @@ power-report:
 	status=$$?; grep -E '^(power|load|idle|FAULT|POWER|Error|\[ERROR)' $(CHECKS)/power/power.log; \
 	[ $$status -eq 0 ] && grep -q '^POWER RATIO PASS' $(CHECKS)/power/power.log
 
+# instances by class, and what each hold buffer protects
+INSTANCE_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
+
+instance-report:
+	@mkdir -p $(CHECKS)/instances
+	@LAYOUT_DEF=$(INSTANCE_DEF) $(CHECK_PNR) scripts/instance_report.tcl > $(CHECKS)/instances/report.log 2>&1; \
+	status=$$?; grep -E '^(instance|  |FAULT|INSTANCE|Error|\[ERROR)' $(CHECKS)/instances/report.log; \
+	[ $$status -eq 0 ] && grep -q '^INSTANCE REPORT DONE' $(CHECKS)/instances/report.log
+
 # each check on a bad input of its own: it must fail and name every fault that the input holds
 # arguments: check, bad input, variables, expected lines
 define expect_faults
@@ -191,6 +200,8 @@ own-check-tests:
 	$(call expect_faults,clock-report,tests/cases/clock_report_bad,\
 	  CLOCK_DB=tests/cases/clock_report_bad/layout.def CLOCK_SPEF= CLOCK_SDC=tests/cases/clock_report_bad/clock.sdc,\
 	  "FAULT: utilization" "FAULT: clk registers: insertion delay" "FAULT: clk registers: skew" "FAULT: cfg_clk: no register clock pins")
+	$(call expect_faults,instance-report,tests/cases/stage_report_bad,INSTANCE_DEF=tests/cases/stage_report_bad/layout.def,\
+	  "FAULT: u_smooth.toggle (INVx1_ASAP7_75t_R) has no class")
 
 # a copy of the routed layout with WIDTH bit 3 of the register file wired to its clk register
 # past the launch copy, which crossings must refuse and name. it needs the routed layout, so

@@ -112,10 +112,11 @@ views: gds
 	@cp $(RESULTS)/final.gds $(VIEWS)/$(DESIGN).gds
 	@cp $(RESULTS)/final.spef $(VIEWS)/$(DESIGN).spef
 	@cp $(RESULTS)/final.v $(VIEWS)/$(DESIGN).v
-	@cp $(RESULTS)/scan_chains_cts.txt $(VIEWS)/$(DESIGN)_scan_chains.txt
+	@python3 flow/chain_view.py $(RESULTS)/scan_chains_cts.txt $(RESULTS)/final.v > $(VIEWS)/$(DESIGN)_scan_chains.txt
 	@cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
 	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 	@ls $(VIEWS)
+	@$(MAKE) -s -f scripts/signoff_checks.mk views-check VIEWS_DIR=$(VIEWS)
 
 signoff: gds views
 	signoff run signoff/$(DESIGN).toml

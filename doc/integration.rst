@@ -1,56 +1,170 @@
 Integration notes
 =================
 
-fpn_merge is delivered as one hard macro that the NPU places eight times, once per camera stream. This document gives what the NPU level needs to place, connect, time and power the copies. The ports and the register map are in ``doc/interface.rst``.
+fpn_merge is delivered as one hard macro that the NPU places eight times, once per camera stream. This document gives what the NPU level needs to place, connect, time, power and test the copies. The ports and the register map are in ``doc/interface.rst``. Figures are from the routed layout of run 12 (``runs/README.rst``). Those marked *views check* are printed by ``scripts/views_check.py`` at the end of ``make views`` and are refreshed from a later run by running it again.
 
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/fpn_merge/views/``.
+``make views`` writes the hand-off set into ``build/fpn_merge/views/`` from the signed-off database and then runs the views check on it.
 
-====================================  ===============================================================
-file                                  content
-====================================  ===============================================================
-``fpn_merge.gds``                     layout, merged with the kit's cells; the SRAMs are the kit's
-                                      abstract macros and are merged at the chip level
-``fpn_merge.lef``                     abstract: outline, pins, obstructions on M1 to M7
-``fpn_merge_ss.lib``, ``_ff.lib``     timing models at SS (0.63 V, 100 C) and FF, written from the
-                                      routed and extracted layout, one corner per session
-``fpn_merge.v``                       final netlist, with scan stitched
-``fpn_merge_scan_chains.txt``         the 12 chains: scan-in and scan-out ports, length, polarity
-                                      and every flop in shift order
-``fpn_merge.spef``                    parasitics of the routed layout
-``fpn_merge_func.sdc``,               constraints of both modes as used for sign-off
-``fpn_merge_shift.sdc``
-====================================  ===============================================================
+==============================  ==================================================  ==================================================
+file                            content                                             made by
+==============================  ==================================================  ==================================================
+``fpn_merge.gds``               layout, merged with the kit's standard cells        ``flow/gds.py`` (KLayout) in ``make gds``, copied
+``fpn_merge.lef``               abstract: outline, signal pins on their edges,      ``write_abstract_lef -bloat_occupied_layers`` in
+                                VDD and VSS on M9, obstructions on M1 to M9         the SS session of ``flow/views.tcl``
+``fpn_merge_ss.lib``            timing model at SS, 0.63 V, 100 C                   ``write_timing_model`` in ``flow/views.tcl``, in a
+                                                                                    session with the SS libraries alone
+``fpn_merge_ff.lib``            timing model at FF                                  ``write_timing_model`` in ``flow/views.tcl``, in a
+                                                                                    session with the FF libraries alone
+``fpn_merge.v``                 final netlist, scan inserted and stitched, with     ``write_verilog`` in ``flow/final.tcl``, copied
+                                fill and tap cells
+``fpn_merge_scan_chains.txt``   the 12 chains (format under Test)                   ``flow/chain_view.py``, from the stitched chains
+                                                                                    and the final netlist
+``fpn_merge.spef``              parasitics of the routed layout                     ``extract_parasitics`` and ``write_spef`` in
+                                                                                    ``flow/final.tcl``, copied
+``fpn_merge_func.sdc``,         constraints of both modes as signed off             copies of ``constraints/func.sdc`` and
+``fpn_merge_shift.sdc``                                                             ``constraints/shift.sdc``
+==============================  ==================================================  ==================================================
 
-The timing models are written from an SDC without ``set_driving_cell``, so the clock port's driver is not counted into every arc. The SRAM views of the kit are typical-only; every path through an SRAM is derated by 10% and its timing is an estimate.
+The GDS does not contain the SRAMs and register files. The kit has no layout for ``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``, so the GDS holds each of them as an empty cell of that name, placed where the macro stands, and the chip-level merge must supply their layout. The views check lists the empty cells of the GDS and fails on any that is not a cell of the netlist.
 
-Outline and pins
-----------------
+The timing models are written from ``constraints/func.sdc`` without its ``set_driving_cell`` lines, so the driver of a port is not counted into its arcs and the NPU's own drivers take its place. Each corner is written in a session of its own, so that no other corner's delays reach a model. The models are of the functional mode. Shift mode is timed by the sign-off run (``runs/signoff.rst``) and is given by its SDC.
 
-The outline was fixed at RTL freeze (``README.rst``). Pins of the stream interfaces are on M4 on the west (``feat_``, ``skip_``) and east (``out_``) edges, and the weight stream, register port, clocks, resets and test ports on M5 along the south edge. The block uses M1 to M7 for signals and M8 and M9 for its supply mesh; the NPU level must keep its own signal routing off the macro on M1 to M7 and may cross it on M8 and M9 only where its grid agrees with the macro's straps.
+Placement
+---------
 
-A copy may be mirrored about the vertical axis (``MY``) to face its neighbour; the west and east pins then change edges. Mirrored copies must be placed on the M4 track grid, which ``place_macro`` does.
+The outline is 207.036 x 130.14 um and was fixed at RTL freeze (``README.rst``). A copy may be placed as ``R0`` or mirrored about the vertical axis as ``MY``. In ``MY`` the west and east pins change edges, so a row of copies in alternating orientation has the output streams of two neighbours facing each other across one channel and the input streams across the next. Other orientations are not allowed: they would move the south pins off the south edge, away from the NPU's weight and register fabric, and a rotation would turn every pin across the direction of its layer.
+
+========================================  =================================
+placement                                 value
+========================================  =================================
+orientations                              ``R0``, ``MY``
+keep-out on every side                    3.24 um
+channel east of an ``R0`` copy            20.736 um
+channel east of an ``MY`` copy            20.952 um
+origin of an ``R0`` copy, x               0 um modulo 0.432 um
+origin of an ``MY`` copy, x               0.108 um modulo 0.432 um
+origin of every copy, y                   0 um modulo 2.16 um
+========================================  =================================
+
+The origin is the lower left corner of the placed outline, counted from the NPU die's origin. The keep-out is a placement halo of 12 rows and 60 sites, which keeps the NPU's cells and their supply stacks clear of the pin ends and of the macro's edge. A channel is the space between two outlines. Both channels leave more than 14 um of rows between the keep-outs, since rows narrower than that beside a macro get no tap cells, and room for the wires of the facing pin edges (136 output stream pins in one channel, 396 input stream pins in the other).
+
+The origins follow from the track grid, which the NPU must take from the platform's ``openRoad/make_tracks.tcl`` as the block did. Every signal pin centre of the abstract lies on a track: M4 tracks run every 0.048 um from 0.012 um in y, and M5 tracks every 0.048 um from 0.012 um in x. The outline is 4313.25 M5 pitches wide, so a mirrored copy has its south pins 0.012 um off the grid of an ``R0`` copy and needs an origin 0.012 um further on. The step of 0.432 um is also a multiple of the 0.054 um site, and 2.16 um is a multiple of the 0.27 um row and the M4 pitch. ``place_macro`` moves a copy that is off this grid onto it. The channels alternate, because with one channel width the ``R0`` and ``MY`` copies cannot both stand on the grid.
+
+The views check places eight copies from these figures, alternating ``R0`` and ``MY`` from an ``R0`` copy at the west end, and fails if a pin of a copy is off its track or if two outlines with their keep-outs overlap. On run 12 (*views check*) the copies stand at 0, 227.772, 455.76, 683.532, 911.52, 1,139.292, 1,367.28 and 1,595.052 um from the first, and the row is 1,802.088 um wide, 1,808.568 um with its keep-out.
+
+Pins
+----
+
+The abstract has every signal pin on the edge and layer below. The ``timing`` column gives what the models time each pin against: a clock's name means setup and hold to that clock for an input and a clock-to-output arc for an output, ``clock`` a clock pin with its insertion delay, ``reset`` an asynchronous reset whose release is checked for setup only, ``static`` a pin held by case analysis in the functional mode, and ``unread`` a pin that no logic reads (the write data bits above the widest register field), the last two with no arc. The views check compares the LEF, both models, the netlist and the SPEF with this table.
+
+=====  =====  =========  ====================================================================  ===========  =====
+edge   layer  direction  ports                                                                 timing       count
+=====  =====  =========  ====================================================================  ===========  =====
+west   M4     input      ``feat_tdata[127:0]`` ``feat_tvalid`` ``feat_tlast``                  ``clk``      130
+west   M4     output     ``feat_tready``                                                       ``clk``      1
+west   M4     input      ``skip_tdata[63:0]`` ``skip_tvalid`` ``skip_tlast``                   ``clk``      66
+west   M4     output     ``skip_tready``                                                       ``clk``      1
+east   M4     output     ``out_tdata[63:0]`` ``out_tvalid`` ``out_tlast`` ``out_tdest``        ``clk``      67
+east   M4     input      ``out_tready``                                                        ``clk``      1
+south  M5     input      ``wgt_tdata[63:0]`` ``wgt_tvalid`` ``wgt_tlast``                      ``clk``      66
+south  M5     output     ``wgt_tready``                                                        ``clk``      1
+south  M5     input      ``cfg_req`` ``cfg_we`` ``cfg_addr[7:0]`` ``cfg_wdata[12:0]``          ``cfg_clk``  23
+south  M5     input      ``cfg_wdata[31:13]``                                                  unread       19
+south  M5     output     ``cfg_ack`` ``cfg_rdata[31:0]``                                       ``cfg_clk``  33
+south  M5     input      ``clk`` ``cfg_clk``                                                   clock        2
+south  M5     input      ``rst_n`` ``cfg_rst_n``                                               reset        2
+south  M5     input      ``test_mode`` ``scan_en``                                             static       2
+south  M5     input      ``scan_in[0]``                                                        ``cfg_clk``  1
+south  M5     input      ``scan_in[11:1]``                                                     ``clk``      11
+south  M5     output     ``scan_out[11:0]``                                                    ``clk``      12
+area   M9     supply     ``VDD`` ``VSS``                                                       none         2
+=====  =====  =========  ====================================================================  ===========  =====
+
+On run 12 (*views check*) the west pins span y 25.02 to 129.036 um, the east pins y 61.452 to 110.556 um, and the south pins x 0.732 to 206.124 um, all counted on the ``R0`` outline. Each pin is 0.024 um wide and reaches 0.084 um into the outline from its edge.
+
+The abstract obstructs M1 to M9 over the whole outline, and the NPU routes no signal over the macro. M1 to M7 carry the block's signals, M8 its inner straps and via pads, which are no pins, and M9 the supply straps, which are the VDD and VSS pins. The pins lie under the obstruction of their own layer, as OpenROAD writes an abstract and as its router and grid generator read one.
 
 Supply
 ------
 
-VDD and VSS are block pins on M9: vertical straps of 0.8 um at a pitch of 7.2 um over the whole macro, alternating between the nets. The NPU grid connects to every strap. The static IR drop inside the macro, at the workload's power and with the SRAMs at 4 mW for each 256x64, 6 mW for the 256x128 and 3 mW for each 64x64, is reported by the sign-off run; the NPU grid's own drop adds to it, so the chip budget must leave the macro its share.
+VDD and VSS are pins on M9: vertical straps of 0.62 um that end about 1.04 um inside the north and south edges, every 3.6 um, alternating between the nets, so each net repeats every 7.2 um. On run 12 (*views check*) there are 57 straps. In ``R0`` the first from the west edge is VSS at 2.88 um and the next VDD at 6.48 um, and in ``MY`` the first is VSS at 2.556 um and the next VDD at 6.156 um (strap centres). VSS also has two short pieces, the top pads of via stacks, of 0.31 x 1.669 um at x 156.441 um and 0.076 x 1.669 um at x 93.758 um, both from y 83.66 um. The M8 straps under the M9 straps run east to west, 0.08 um wide, alternating every 3.51 um, and are covered by the M8 obstruction.
 
-Clocks and resets
+With the placement above, the straps of the copies do not share one phase of a 7.2 um grid, so no global M9 grid of the NPU can continue them. The NPU joins each copy from its Pad layer: horizontal Pad straps cross the copy, and V9 vias land wherever they cross the copy's M9 straps, which needs no alignment in x. In OpenROAD this is an instance grid of the copies with a connection from M9 to Pad (``define_pdn_grid -macro -instances``, ``add_pdn_connect -layers {M9 Pad}``). The NPU's own M8 and M9 straps stop at the macro's obstruction.
+
+=====================================================  ==========================================  ============
+figure                                                 value                                       source
+=====================================================  ==========================================  ============
+static IR drop inside the macro, VDD                   1.98%                                       sign-off ``ir``, run 12
+static IR drop inside the macro, VSS                   1.88%                                       sign-off ``ir``, run 12
+share of the 3% budget left to the NPU, VDD            1.02%                                       3% less the macro's drop
+share of the 3% budget left to the NPU, VSS            1.12%                                       3% less the macro's drop
+full-load power, standard cells, TT                    22.606 mW                                   ``make power-ratio``, run 12
+idle power, standard cells, TT                         1.193 mW                                    ``make power-ratio``, run 12
+full-load power, SRAMs, as specified                   42 mW                                       ``doc/plan.rst``
+current per copy at full load, 0.7 V                   92.3 mA (64.606 mW / 0.7 V)
+current of eight copies                                738 mA
+power of the sign-off workload                         100.8 mW, 144 mA at 0.7 V                   sign-off ``power``, run 12
+=====================================================  ==========================================  ============
+
+The block's drop was taken with its M9 straps held at the supply, so the NPU's grid, bumps and vias down to the straps must stay within the share left to it. The NPU grid should be sized for the larger of the two power figures. At idle, with clocks running and no valid input, every unit's root clock gate is closed.
+
+Clocks and timing
 -----------------
 
-``clk`` (889 ps) and ``cfg_clk`` (4.0 ns) are independent. The macro's clock tree starts at the pins; the insertion delay from the Liberty models must be balanced against the NPU flops that talk to the streams. On the routed layout of run 12 at SS (``make clock-report``), ``clk`` reaches its registers 283 to 369 ps after the pin (293 ps on average) and the memory clock pins 264 to 400 ps after it, and ``cfg_clk`` reaches its registers 131 to 135 ps after the pin. Port budgets were met counted from the mean arrival at the port registers: 400 ps of input delay on the feature, skip and output-ready inputs, 490 ps on the weight inputs, 445 ps of output delay, and 1.6 ns each way on the register port.
+``clk`` (889 ps) and ``cfg_clk`` (4.0 ns) are independent. The macro's clock tree starts at the pins, and the NPU must balance its own tree against the insertion delay that the models give, so that the stream ports see the budgets below. The models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and may be asserted and released independently. The outcome of each reset alone is in ``doc/interface.rst``. Every stream must start again at the beginning of a level after ``rst_n``.
+===========  ====================  ====================  ====================  ====================
+clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
+===========  ====================  ====================  ====================  ====================
+``clk``      235.5 to 376.3 ps     146.6 to 223.7 ps     437.0 to 526.5 ps     239.9 to 291.5 ps
+``cfg_clk``  100.6 to 116.0 ps     63.2 to 72.2 ps       251.6 to 327.8 ps     136.0 to 165.0 ps
+===========  ====================  ====================  ====================  ====================
+
+The insertion delays are the earliest and latest rising arrival at the block's sinks, and the output figures the range of the clock-to-output arcs into 10 fF, both for a transition of 20 ps at the clock pin (*views check*, run 12). The clock report of the routed layout at SS reads ``clk`` at its registers from 283 to 369 ps (293 ps on average) and at the memory clock pins from 264 to 400 ps, and ``cfg_clk`` at its registers from 131 to 135 ps (``make clock-report``, run 12).
+
+Port budgets are counted from the mean clock arrival at the port registers (``constraints/func.sdc``):
+
+==================================================  =============  =============
+ports                                               input delay    output delay
+==================================================  =============  =============
+feature and skip streams, ``out_tready``            400 ps
+weight stream                                       490 ps
+TREADYs of the input streams, output stream                        445 ps
+register port                                       1.6 ns         1.6 ns
+==================================================  =============  =============
+
+The block met setup at SS by +26.5 ps and hold by +14.7 ps at SS and +6.0 ps at FF, over both modes (sign-off, run 12, ``runs/signoff.rst``). Flat timing of a copy inside the NPU, with both netlists and the block's SPEF, can read hold a few ps worse than the abstract, so the NPU should not spend the block's hold margin.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and may be asserted and released independently and in either order. Each is released into its own clock through a two-stage synchronizer. While a synchronized reset is asserted, its ports take nothing: every TREADY and ``out_tvalid`` is 0 under ``rst_n``, and no request is taken and ``cfg_ack`` is 0 under ``cfg_rst_n``. The full rules are in ``doc/interface.rst``.
+
+After ``cfg_rst_n`` is released, a register request presented in the first cycle is taken at the next edge. After ``rst_n`` is released, each stream port takes its first transfer in the first cycle, with its TREADY at 1 when a level is running. A START written while ``rst_n`` is asserted is ignored, so after power-up both resets are released before the first START. A reset of ``clk`` alone abandons the level in flight, and every stream must start again at the beginning of a level. A reset of ``cfg_clk`` alone returns the registers to their reset values and lets a running level finish.
 
 Test
 ----
 
-``test_mode`` is static: 0 in functional use and 1 for test. With ``test_mode`` at 1 every clock gate is open and the reset synchronizers are bypassed, so ``rst_n`` and ``cfg_rst_n`` act directly. Scan shift runs both clocks in phase at up to 100 MHz with ``scan_en`` at 1. The chains' contents are in the chain file; chains of ASAP7 scan flops invert at each flop whose output is taken from QN, and the file gives each chain's polarity.
+``test_mode`` is static: 0 in functional use and 1 for test. With ``test_mode`` at 1 every clock gate is open and the reset synchronizers are bypassed, so ``rst_n`` and ``cfg_rst_n`` act directly. Each copy has 12 chains, and scan shift runs both clocks in phase at up to 100 MHz with ``scan_en`` at 1.
 
-Power
------
+The chain file has one header line for each chain and then one line for each cell in shift order, from the scan input, with the fields separated by spaces::
 
-At idle, with clocks running and no valid input, every unit's root clock gate is closed. The full-load and idle standard-cell power at TT, 0.7 V, 25 C from the workload's activity are in ``runs/``.
+  chain 0 scan_in[0] scan_out[0] 987 inverted
+    u_cfg.cfg_rdata[22]$_DFF_P_ SDFHx2_ASAP7_75t_L cfg_clk inverting
+
+===========  ======================================================================================
+line         fields
+===========  ======================================================================================
+header       ``chain``, chain number, scan input, scan output, flops (the shift cycles), polarity
+cell         instance name as in the netlist, cell, clock, kind (``inverting`` or ``lockup``)
+===========  ======================================================================================
+
+ASAP7's scan flops have only QN, so each flop inverts (kind ``inverting``), and a chain is ``inverted`` when ``scan_out`` gives the complement of the bit shifted in after as many cycles as the chain has flops, ``true`` otherwise. Chain 0 starts with the ``cfg_clk`` flops and passes to ``clk`` through the lockup latch ``scan_lockup_0`` (kind ``lockup``), which is open while ``cfg_clk`` is low and adds no shift cycle. The other chains are on ``clk`` alone. The views check traces every chain through the netlist's buffers and inverters and compares its cells, clocks, length and polarity with the file. On run 12 (*views check*) chains 0 to 5 have 987 flops and are inverted, and chains 6 to 11 have 986 and are true. Chain 0 holds the 136 ``cfg_clk`` flops and 851 on ``clk``.
+
+Estimates
+---------
+
+The kit's SRAM and register file views are typical-only. Every path through them is derated by 10% in both directions, and their timing in the models is an estimate. Their power is taken at the specified 4 mW for each 256x64, 6 mW for the 256x128 and 3 mW for each 64x64, 42 mW together, so the IR drop and the full-load current rest on that figure.

@@ -99,7 +99,12 @@ target              what it judges
 ``clock-report``    routed utilization (75%), insertion delay (half the period) and register
                     skew (10% of the period) at SS for ``clk`` and ``cfg_clk``
 ``lanes-check``     ``LANES`` = 2 and 4 elaborate and 3 is refused
+``views-check``     the hand-off views against each other and against ``doc/integration.rst``:
+                    pins, edges and layers, model arcs at SS and FF, chains, eight copies on
+                    the track grid; run at the end of ``make views``
 ==================  ==========================================================================
+
+The bad input of ``views-check`` is an abstract with a renamed pin and a pin moved to the north edge (``tests/cases/views_bad``). ``make_views.py`` there writes the other views from the pin table of ``doc/integration.rst`` around it, so the test needs no routed layout.
 
 The SLVT share is checked after synthesis and after the final stage (``scripts/vt_share.sh``), and the placed fanout, floorplan and scan structure by ``make check-fanout`` and ``make check-layout`` in CI.
 

@@ -14,7 +14,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(firstword $(wildcard $(RESULTS)/scan_chains_cts.txt) $(RESULTS)/scan_chains.txt)
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test instance-report
+.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report
 
 own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check instance-report
 
@@ -159,6 +159,18 @@ instance-report:
 	status=$$?; grep -E '^(instance|  |FAULT|INSTANCE|Error|\[ERROR)' $(CHECKS)/instances/report.log; \
 	[ $$status -eq 0 ] && grep -q '^INSTANCE REPORT DONE' $(CHECKS)/instances/report.log
 
+# the hand-off views, read afresh as the parent reads them, against the integration notes
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DOCUMENT ?= doc/integration.rst
+
+views-check:
+	@mkdir -p $(CHECKS)/views
+	@python3 scripts/views_check.py --views $(VIEWS_DIR) --name $(DESIGN) --document $(VIEWS_DOCUMENT) \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	  > $(CHECKS)/views/check.log 2>&1; \
+	status=$$?; cat $(CHECKS)/views/check.log; \
+	[ $$status -eq 0 ] && grep -q '^VIEWS CHECK PASS' $(CHECKS)/views/check.log
+
 # each check on a bad input of its own: it must fail and name every fault that the input holds
 # arguments: check, bad input, variables, expected lines
 define expect_faults
@@ -202,6 +214,10 @@ own-check-tests:
 	  "FAULT: utilization" "FAULT: clk registers: insertion delay" "FAULT: clk registers: skew" "FAULT: cfg_clk: no register clock pins")
 	$(call expect_faults,instance-report,tests/cases/stage_report_bad,INSTANCE_DEF=tests/cases/stage_report_bad/layout.def,\
 	  "FAULT: u_smooth.toggle (INVx1_ASAP7_75t_R) has no class")
+	@rm -rf $(CHECKS)/bad/views_input
+	@python3 tests/cases/views_bad/make_views.py doc/integration.rst tests/cases/views_bad/fpn_merge.lef $(CHECKS)/bad/views_input
+	$(call expect_faults,views-check,tests/cases/views_bad,VIEWS_DIR=$(CHECKS)/bad/views_input,\
+	  "FAULT: lef pin out_tlast is missing" "FAULT: lef pin cfg_ack is on the north edge")
 
 # a copy of the routed layout with WIDTH bit 3 of the register file wired to its clk register
 # past the launch copy, which crossings must refuse and name. it needs the routed layout, so

@@ -21,6 +21,7 @@ export SDC_FILE = constraints/func.sdc
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan global_place place picture equivalence early check-fanout check-layout check-tests design-files ci clean routed-picture \
+  bench-two-lanes \
   cts global_route route fill eco final gds views signoff
 all: place picture
 
@@ -136,14 +137,29 @@ check-fanout: place
 check-layout: place
 	scripts/check_layout.sh $(RESULTS)/place.def $(RESULTS)/scan_chains.txt
 
+# the bench on a 2-lane copy of the RTL, with cases that the model writes for 2 lanes
+TWO_LANE_RUNS = two_channels odd_height backpressure
+
+bench-two-lanes:
+	BENCH_LANES=2 tb/run.sh $(foreach run,$(TWO_LANE_RUNS),"+test=$(run) +cases=tests/cases/two_lanes +lanes=2")
+
 check-tests:
 	scripts/expect_failure.sh scripts/check_fanout.sh tests/cases/fanout_over/place.def
 	scripts/expect_failure.sh scripts/check_layout.sh tests/cases/layout_bad/place.def tests/cases/layout_bad/scan_chains.txt
 	scripts/expect_failure.sh scripts/vt_share.sh tests/cases/slvt_over/netlist.v $(SLVT_MAX_PCT)
 	scripts/expect_failure.sh $(CHECK_PNR_LOG) tools/log_excerpts/unmatched_constraints.log
+	scripts/expect_failure.sh env BENCH_LANES=2 tb/run.sh "+test=odd_height +lanes=2"
+	grep -q "^reason: counts.hex level 0: 2400 smoothed words" "build/tb_lanes_2/logs/test=odd_height,lanes=2.log"
+	scripts/expect_failure.sh env BENCH_LANES=2 tb/run.sh "+test=odd_height +cases=tests/cases/two_lanes_bad +lanes=2"
+	grep -q "^reason: merged word 0 " "build/tb_lanes_2/logs/test=odd_height,cases=tests_cases_two_lanes_bad,lanes=2.log"
+	scripts/expect_failure.sh env BENCH_PATCH=tests/cases/done_race_bad/clear_wins.patch tb/run.sh done_race
+	grep -q "^reason: done_race: write at the edge that sets DONE: STATUS 00000000" build/tb_clear_wins/logs/test=done_race.log
+	scripts/expect_failure.sh tb/run.sh "+test=done_race +ready_pct=30"
+	grep -q "^reason: done_race: the write cannot be placed" "build/tb/logs/test=done_race,ready_pct=30.log"
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) bench-two-lanes
 	$(MAKE) global_place equivalence
 	$(MAKE) place early check-layout check-tests own-check-tests
 

@@ -72,7 +72,8 @@
       "+test=formats",
       "+test=pyramid",
       "+test=odd_height",
-      "+test=framing"
+      "+test=framing",
+      "+test=done_race"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,9 +55,9 @@ S3    high      At an odd height the half of ``u_skip`` holding the last     A h
 S4    medium    The combined issue of step slots 0 to 2 needs three lateral  A third lateral word register ahead of the shadow;  run ``backpressure`` (weight
                 word sets and the first smoothing words before issue, but    the idle current set is loaded before issue.        gaps at row starts); RTL
                 only two sets existed.                                                                                           assertion on the count
-S5    medium    Column -1 of strip 0 shares an output word with column 0,    Every strip sends local columns 1 to 30 in the      every run with one strip
-                so it cannot be left out alone, and the pairing was          same pairing; global column -1 of strip 0 is sent
-                ambiguous.                                                   as 0. At 2 lanes columns 31 and 32 are sent as 0.
+S5    medium    Column -1 of strip 0 shares an output word with column 0,    Every strip sends local columns 1 to 30 in the      every run with one strip; the
+                so it cannot be left out alone, and the pairing was          same pairing; global column -1 of strip 0 is sent   2-lane runs of ``make
+                ambiguous.                                                   as 0. At 2 lanes columns 31 and 32 are sent as 0.   bench-two-lanes``
 ====  ========  ===========================================================  ==================================================  ===============================
 
 Checked and found to close: 5,852 um2 of macros and a core of about 193 x 121 um at 53%; 198 pins on the west edge, 172 on the south and 68 on the east; 33,024 cycles a row slot and 1,100.8 cycles a smoothed pixel at 128 channels; 6,288 weight words a row slot, 19% of the weight stream's capacity. Static IR drop was not assessed in review, because the technology LEF has no layer resistances; the sign-off run measures it.

@@ -36,49 +36,82 @@ pyramid           a coarsest level without coarse input, then a two-strip level 
 odd_height        height 5 over two strips: the skip half of the last coarse row is freed (S3)
 framing           a misplaced TLAST on each input stream sets its STATUS bit; the next START
                   clears it
+done_race         a write of 1 to STATUS bit 1 at each ``cfg_clk`` edge from two before to two
+                  after the edge that sets DONE, one level each. DONE stays set when the write
+                  meets that edge and is cleared when it comes later.
 ================  ===========================================================================
 
-All eleven runs pass in the simulator and in Verilator, 30 s together. The workload measures 1,096 cycles a smoothed 64-channel pixel at 4 lanes (specification: 1,120).
+All twelve runs pass in the simulator (11.5 s together) and in Verilator (``tb/run.sh``, 16.4 s together). The workload measures 1,096 cycles a smoothed 64-channel pixel at 4 lanes (specification: 1,120).
+
+The edge at which DONE is set cannot be found from the pins in the level that the write is meant to meet, because requests are taken at most every other edge. Both clocks repeat their pattern every 3,556 ns (4,000 ``clk`` and 889 ``cfg_clk`` cycles), so ``done_race`` starts every level at a whole number of these periods after the first, and the level then runs in the same cycles. Two levels read STATUS at every other edge, one on even and one on odd edges, and the edge that sets DONE is the last one at which a read still sees BUSY (edge 22,052 after the START write). In each of the five levels that follow, the run requires the last output word to come at the same time after START as in the two polled levels, and the reads two edges before and after the write to agree with that edge. Otherwise it fails with "the write cannot be placed in the cycle that sets DONE". ``make check-tests`` shows both failures: with a random ``out_tready`` (``+ready_pct=30``) the levels no longer repeat, and on a copy of the RTL in which the clear wins over the setting of DONE (``tests/cases/done_race_bad/clear_wins.patch``) the write at the edge that sets DONE leaves STATUS at 0.
 
 The elaboration check ``make lanes-check`` shows that ``LANES`` = 3 stops elaboration (R8).
+
+Two lanes
+~~~~~~~~~
+
+``make bench-two-lanes``, which CI runs, builds the same bench on a copy of the RTL in ``build/tb_lanes_2`` with ``LANES`` = 2 in the package, and runs three cases that ``tests/cases/gen_cases.py --lanes 2`` writes into ``tests/cases/two_lanes`` with the stream layouts of 2 lanes. The bench reads the lane count from INFO, and ``+lanes=2`` makes a run fail unless INFO reads 2.
+
+================  ===========================================================================
+run               what it covers at 2 lanes
+================  ===========================================================================
+two_channels      32 groups with a different scale and shift in every group; the bench's
+                  weight stream is compared word by word with the model's (19,200 words)
+odd_height        height 5 over two strips with coarse input: skip halves, strip seams and
+                  the 8-word smoothed groups, whose columns 31 and 32 are sent as 0
+backpressure      random gaps and long stalls on every input and random ``out_tready``
+================  ===========================================================================
+
+The three runs pass in Verilator (1.0, 2.3 and 1.2 s) and in the simulator. They reach the 2-lane packing branch of ``out_requant``, in which the pixels past column 30 are not read. ``make check-tests`` feeds the 2-lane bench the 4-lane ``odd_height`` case, which fails on its smoothed word count, and a 2-lane case whose expected merged words are in the 4-lane layout (``tests/cases/two_lanes_bad``), which fails on the first merged word.
 
 Assertions in the RTL
 ---------------------
 
-============================  ===================================================================
-unit                          assertion
-============================  ===================================================================
-``smooth_array``              write address is the read address five registers later; write
-                              within 8 cycles of the read; register-file data used only after a read
-``merge_unit``                bank write follows its read; first and last pixel within 11 cycles;
-                              partial-sum and skip data used only after a read
-``lat_array``, ``out_requant`` register-file and input-buffer data used only after a read
-``out_egress``                FIFO never overflows; every word had room reserved; one writer a
-                              cycle; a word is held until taken
-``stream_fifo``,              no overflow or underflow
-``weight_queue``
-``fpn_merge``                 one access a cycle to each SRAM; the smoothing pass starts exactly
-                              23 cycles after the write of the last merged word of its newest row
-============================  ===================================================================
+=================================  =======================================================================
+unit                               assertion
+=================================  =======================================================================
+``smooth_array``                   write address is the read address five registers later; write
+                                   within 8 cycles of the read; register-file data used only after a read
+``merge_unit``                     bank write follows its read; first and last pixel within 11 cycles;
+                                   partial-sum and skip data used only after a read
+``lat_array``, ``out_requant``     register-file and input-buffer data used only after a read
+``out_egress``                     FIFO never overflows; every word had room reserved; one writer a
+                                   cycle; a word is held until taken
+``stream_fifo``, ``weight_queue``  no overflow or underflow
+``fpn_merge``                      one access a cycle to each SRAM; the smoothing pass starts exactly
+                                   23 cycles after the write of the last merged word of its newest row
+=================================  =======================================================================
 
 Coverage and mutants
 --------------------
 
-Coverage of lines and branches is above the 90% bar. The two branches that no run reaches are the 2-lane packing in ``out_requant`` and the clamp for a strip that lies wholly outside the image.
+Coverage of lines and branches is above the 90% bar. The two branches that no run of the sign-off's bench reaches are the 2-lane packing in ``out_requant`` and the clamp for a strip that lies wholly outside the image. The 2-lane runs reach the first, but the sign-off counts only the bench of ``design.json``, which may not override ``LANES``.
 
-The mutants check catches at least 26 of 30 drawn over all modules and 14 of 20 in control logic. The survivors of the run on the committed RTL change nothing that the pins can see:
+The mutants check must catch 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. ``signoff run signoff/fpn_merge.toml --only mutants`` on the RTL of this tree, with the twelve runs above, catches 27 of 30 and 18 of 20, and every run passes with no mutant on. The same check on the committed tree, with eleven runs, gave the same draw, figures and survivors, so ``done_race`` catches none of them. Each survivor changes nothing that the specification fixes at the pins or the register port:
 
-===========================================  ========================================================
-survivor                                     why no test catches it
-===========================================  ========================================================
-``wgt_ingress`` strip counter reset value    the counter is loaded at every START before it is used
-``merge_unit`` skip read every pixel         reads the same word four times; the skip ingress then
-                                             waits a little longer, and the output is unchanged
-``lat_array`` lane-1 product valid stuck     the lane's products are loaded every cycle, and only
-                                             valid ones are written
-``sequencer`` row-valid load condition       the value loaded between issues equals the one at issue
-``weight_queue`` header write enable         the header's last word is written over by itself
-===========================================  ========================================================
+====================================  ==============================================================
+survivor (mutant)                     why no test catches it
+====================================  ==============================================================
+``wgt_ingress`` reset value of the    ``strip`` is read only while ``lateral_active`` is 1. A reset
+strip counter, bit 3 (4)              clears ``lateral_active``, and the START that sets it also
+                                      clears ``strip``.
+``merge_unit`` skip read at every     the address changes every four pixels, so the extra reads give
+pixel (5)                             the same word. The skip ingress writes only where the merge
+                                      does not read, so skip words after a freed half can be taken
+                                      later. The interface sets no time for taking skip words, and
+                                      the output is unchanged.
+``lat_array`` product valid of        ``write_sum`` of lane 1 is also loaded in cycles without a
+lane 1 stuck at 1 (24)                product, but the register file writes only in the cycle after
+                                      a valid product, with the sum that the product gave
+``sequencer`` load condition of       ``row2_top`` and ``row2_bottom`` change only at the issue of
+``smooth_row_valid`` inverted (96)    the last step slot of a row slot, and the next issue comes at
+                                      least 32 cycles later, so the value loaded between issues is
+                                      the one that the issue would load
+``weight_queue`` write of the last    the words before the last one are also written into its place
+word of a smoothing header stuck at   in the tail entry, and the last word overwrites them before
+1 (107)                               the entry is counted. With two entries the tail is never the
+                                      head in use, and nothing reads the head while it is empty.
+====================================  ==============================================================
 
 Own sign-off checks
 -------------------
@@ -111,8 +144,9 @@ The SLVT share is checked after synthesis and after the final stage (``scripts/v
 Known weaknesses
 ----------------
 
-- ``LANES`` = 2 elaborates and was run with a copy of two cases repacked to the 2-lane layout, but it is not part of the bench.
-- A write to STATUS bit 1 in the cycle in which DONE is set cannot be timed from the pins, so the stated outcome is not tested.
+- The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
+- Mutant 5 (``merge_unit`` skip read at every pixel) is seen at the pins, because skip words after a freed half are taken a cycle later, but the interface fixes no time for taking them, so no run checks that cycle.
+- ``done_race`` meets the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, the one that its levels repeat; other phases reach that edge only by chance in the other runs.
 - The fixed count from the last merged word to the smoothing start, the latency bounds and the release of banks are checked only by the RTL's assertions, which do not exist in the netlists.
 - Assertions in the units are enabled from the first clock edge; a simulation from random register values without a reset at time 0 can fire them before the reset reaches the units.
 - The output FIFO takes the destination and last bits of a word from the smoothing write flag; a merge and a smoothing write in one cycle would give a wrong TDEST, and only the ``single_writer`` assertion rules that out.

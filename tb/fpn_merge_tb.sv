@@ -225,6 +225,7 @@ module fpn_merge_tb;
   int smooth_total = 0;
 
   int lanes = 4;
+  int required_lanes = 0;
   int groups = 16;
   int smooth_row_words = 240;
 
@@ -682,6 +683,7 @@ module fpn_merge_tb;
   int last_smooth_cycle = 0;
   realtime first_smooth_time = 0;
   realtime last_merged_time = 0;
+  realtime last_output_time = 0;
   int rst_low_edges = 0;
   int idle_cycles = 0;
   bit watch_progress = 1'b0;
@@ -783,6 +785,7 @@ module fpn_merge_tb;
       out_waiting <= out_tvalid && !out_tready;
       out_waiting_word <= {out_tlast, out_tdest, out_tdata};
       if (out_tvalid && out_tready) begin
+        last_output_time <= $realtime;
         if (!out_tdest) begin
           if (merged_count < merged_total) begin
             if ({out_tlast, out_tdata} !== exp_merged[merged_count]) begin
@@ -1144,6 +1147,10 @@ module fpn_merge_tb;
       return;
     end
     lanes = int'(info);
+    if (required_lanes != 0 && lanes != required_lanes) begin
+      fail($sformatf("INFO reads %0d lanes, the run requires %0d", lanes, required_lanes));
+      return;
+    end
     groups = 64 / lanes;
     smooth_row_words = groups * ceil_div(30, 8 / lanes);
     for (int lv = 0; lv < levels; lv++) begin
@@ -1498,6 +1505,249 @@ module fpn_merge_tb;
     $display("backpressure: %0d out_tready holds at row and slot boundaries", hold_count);
   endtask
 
+  // done_race: both clocks repeat their pattern every common multiple of their periods, so a
+  // level started at such a time runs in the same cycles every time. Two polled levels find
+  // the edge that sets DONE, and each later level places its STATUS write one edge further on.
+  localparam longint RACE_REPEAT_LIMIT_PS = 100_000_000;
+  localparam int RACE_FIRST_OFFSET = -2;
+  localparam int RACE_LAST_OFFSET = 2;
+  localparam int RACE_POLL_LIMIT = 200000;
+
+  longint race_repeat_ps = 0;
+  longint race_anchor_ps = 0;
+  int race_start_edge = 0;
+  longint race_start_ps = 0;
+
+  function automatic longint time_ps(input realtime t);
+    return longint'($rtoi(t * 1000.0 + 0.5));
+  endfunction
+
+  // index of the rising cfg_clk edge at time t, or of the next one
+  function automatic int cfg_edge_index(input realtime t);
+    return $rtoi($ceil((t - CFG_PHASE_NS - CFG_PERIOD_NS / 2.0) / CFG_PERIOD_NS - 0.0001));
+  endfunction
+
+  function automatic longint common_multiple(input longint a, input longint b);
+    longint x;
+    longint y;
+    longint r;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      r = x % y;
+      x = y;
+      y = r;
+    end
+    return a / x * b;
+  endfunction
+
+  function automatic void race_unreachable(input string reason);
+    fail($sformatf("done_race: the write cannot be placed in the cycle that sets DONE: %s", reason));
+  endfunction
+
+  // starts the level at the next time at which both clocks are as at the first start
+  task automatic race_start();
+    longint clk_ps;
+    longint now_ps;
+    longint start_ps;
+    if (race_repeat_ps == 0) begin
+      clk_ps = time_ps(clk_high + clk_low);
+      if (clk_ps * 1000 != longint'($rtoi(period_ns * 1.0e6 + 0.5))) begin
+        race_unreachable($sformatf("clk period %0.4f ns is not a whole number of ps", period_ns));
+        return;
+      end
+      race_repeat_ps = common_multiple(clk_ps, time_ps(CFG_PERIOD_NS));
+      if (race_repeat_ps > RACE_REPEAT_LIMIT_PS) begin
+        race_unreachable($sformatf("clk and cfg_clk repeat only every %0d ps", race_repeat_ps));
+        return;
+      end
+      @(posedge cfg_clk);
+      #(1.0);
+      race_anchor_ps = time_ps($realtime);
+      $display("done_race: both clocks repeat every %0d ps", race_repeat_ps);
+    end
+    now_ps = time_ps($realtime) + 100 * time_ps(CFG_PERIOD_NS);
+    start_ps = race_anchor_ps + (now_ps - race_anchor_ps + race_repeat_ps - 1) / race_repeat_ps * race_repeat_ps;
+    #((start_ps - time_ps($realtime)) * 1ps);
+    race_start_ps = time_ps($realtime);
+    race_start_edge = cfg_edge_index($realtime);
+    output_allowed = 1'b1;
+    watch_progress = 1'b1;
+    cfg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  // reads STATUS at every other edge of one parity until BUSY falls
+  task automatic race_poll(input int parity, output int last_busy, output int first_idle);
+    int taken;
+    int polls;
+    last_busy = -1;
+    first_idle = -1;
+    @(negedge cfg_clk);
+    if ((cfg_edge_index($realtime) - race_start_edge) % 2 != parity) begin
+      @(negedge cfg_clk);
+    end
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = ADDR_STATUS;
+    for (polls = 0; polls < RACE_POLL_LIMIT && !stop_requested; polls++) begin
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b1) continue;
+      taken = cfg_edge_index($realtime) - 1 - race_start_edge;
+      if ((cfg_rdata & ~STATUS_BUSY) !== 32'h0 && cfg_rdata[0] === 1'b1) begin
+        fail($sformatf("done_race: STATUS %08h while BUSY", cfg_rdata));
+      end
+      if (cfg_rdata[0] === 1'b1) begin
+        last_busy = taken;
+      end else begin
+        first_idle = taken;
+        if (cfg_rdata !== STATUS_DONE) begin
+          fail($sformatf("done_race: STATUS %08h when BUSY fell, DONE alone expected", cfg_rdata));
+        end
+        break;
+      end
+    end
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    if (first_idle < 0 || last_busy < 0) begin
+      race_unreachable($sformatf("BUSY never seen to fall in %0d cfg_clk cycles", polls));
+    end
+  endtask
+
+  // read, write of DONE at the given edge, read: one request every other edge
+  task automatic race_write(input int write_edge, output logic [31:0] status_ahead, output logic [31:0] status_behind);
+    logic [31:0] data [3];
+    do begin
+      @(negedge cfg_clk);
+    end while (cfg_edge_index($realtime) < race_start_edge + write_edge - 2 && !stop_requested);
+    if (cfg_edge_index($realtime) != race_start_edge + write_edge - 2) begin
+      race_unreachable($sformatf("edge %0d had passed when the write was due", write_edge - 2));
+      return;
+    end
+    cfg_req = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      cfg_we = n == 1;
+      cfg_addr = ADDR_STATUS;
+      cfg_wdata = n == 1 ? STATUS_DONE : 32'h0;
+      @(posedge cfg_clk);
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b1) begin
+        race_unreachable($sformatf("no acknowledge at edge %0d", write_edge - 1 + 2 * n));
+        return;
+      end
+      data[n] = cfg_rdata;
+      @(negedge cfg_clk);
+    end
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_wdata = 32'h0;
+    status_ahead = data[0];
+    status_behind = data[2];
+  endtask
+
+  task automatic race_level_end(input string what);
+    if (merged_count != cum_merged[0] || smooth_count != cum_smooth[0]) begin
+      fail($sformatf("done_race %s: %0d merged and %0d smoothed words at the end, expected %0d and %0d",
+                     what, merged_count, smooth_count, cum_merged[0], cum_smooth[0]));
+    end
+    if (feat_index != feat_total || skip_index != skip_total || wgt_index != wgt_total) begin
+      fail($sformatf("done_race %s: level ended having taken %0d feature, %0d skip and %0d weight words of %0d, %0d and %0d",
+                     what, feat_index, skip_index, wgt_index, feat_total, skip_total, wgt_total));
+    end
+    @(negedge clk);
+    output_allowed = 1'b0;
+    watch_progress = 1'b0;
+  endtask
+
+  task automatic run_done_race();
+    int last_busy [2];
+    int first_idle [2];
+    int set_edge;
+    longint last_word [2];
+    longint this_word;
+    logic [31:0] status_ahead;
+    logic [31:0] status_behind;
+    logic [31:0] status;
+    bit expect_done;
+    string place;
+
+    program_level(0);
+
+    // two levels find the edge
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity > 0) new_pass();
+      race_start();
+      if (stop_requested) return;
+      race_poll(parity, last_busy[parity], first_idle[parity]);
+      if (stop_requested) return;
+      race_level_end($sformatf("polled level %0d", parity));
+      last_word[parity] = time_ps(last_output_time) - race_start_ps;
+      clear_done(32'h0);
+      if (stop_requested) return;
+    end
+    set_edge = last_busy[0] > last_busy[1] ? last_busy[0] : last_busy[1];
+    if (last_word[0] != last_word[1]) begin
+      race_unreachable($sformatf("the last output word came %0d ps and %0d ps after START in two equal levels",
+                                 last_word[0], last_word[1]));
+      return;
+    end
+    if (last_busy[0] + last_busy[1] != 2 * set_edge - 1 || first_idle[0] + first_idle[1] != 2 * set_edge + 3 ||
+        (first_idle[0] != set_edge + 1 && first_idle[1] != set_edge + 1)) begin
+      race_unreachable($sformatf("reads disagree: BUSY last seen at edges %0d and %0d, gone at %0d and %0d",
+                                 last_busy[0], last_busy[1], first_idle[0], first_idle[1]));
+      return;
+    end
+    $display("done_race: DONE is set at cfg_clk edge %0d after START, last output word %0d ps after START",
+             set_edge, last_word[0]);
+
+    // one level for each place of the write
+    for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++) begin
+      case (offset)
+        -2: place = "two edges before the edge that sets DONE";
+        -1: place = "one edge before the edge that sets DONE";
+        0: place = "at the edge that sets DONE";
+        1: place = "one edge after the edge that sets DONE";
+        default: place = "two edges after the edge that sets DONE";
+      endcase
+      new_pass();
+      race_start();
+      if (stop_requested) return;
+      race_write(set_edge + offset, status_ahead, status_behind);
+      if (stop_requested) return;
+      repeat (4) @(posedge cfg_clk);
+      cfg_read(ADDR_STATUS, status);
+      while (merged_count < cum_merged[0] || smooth_count < cum_smooth[0]) @(posedge clk);
+      race_level_end(place);
+      this_word = time_ps(last_output_time) - race_start_ps;
+
+      // the write met the edge that the polled levels found
+      if (this_word != last_word[0]) begin
+        race_unreachable($sformatf("write %s: the last output word came %0d ps after START, %0d ps in the polled levels",
+                                   place, this_word, last_word[0]));
+        return;
+      end
+      if (status_ahead !== STATUS_BUSY) begin
+        race_unreachable($sformatf("write %s: STATUS %08h two edges before it, BUSY alone expected", place, status_ahead));
+        return;
+      end
+      if (offset + 2 <= 0 && status_behind[0] !== 1'b1 || offset + 2 > 0 && status_behind[0] !== 1'b0) begin
+        race_unreachable($sformatf("write %s: STATUS %08h two edges after it", place, status_behind));
+        return;
+      end
+
+      // the outcome that the interface states
+      expect_done = offset <= 0;
+      if (offset + 2 > 0 && status_behind !== (expect_done ? STATUS_DONE : 32'h0)) begin
+        fail($sformatf("done_race: write %s: STATUS %08h two edges later, DONE %0d expected", place, status_behind, expect_done));
+      end
+      if (status !== (expect_done ? STATUS_DONE : 32'h0)) begin
+        fail($sformatf("done_race: write %s: STATUS %08h at the end of the level, DONE %0d expected", place, status, expect_done));
+      end
+      $display("done_race: write %s: STATUS %08h, then %08h", place, status_behind, status);
+      if (expect_done) clear_done(32'h0);
+      if (stop_requested) return;
+    end
+  endtask
+
   // test sequence
   initial begin
     int seed;
@@ -1517,11 +1767,17 @@ module fpn_merge_tb;
     if (!$value$plusargs("max_mismatches=%d", max_mismatches)) begin
       max_mismatches = 1;
     end
+    if (!$value$plusargs("lanes=%d", required_lanes)) begin
+      required_lanes = 0;
+    end
+    if ($value$plusargs("ready_pct=%d", ready_pct)) begin
+      ready_mode = 1;
+    end
     $display("test %s, clk period %0.3f ns, cases from %s", test_name, period_ns, case_dir);
 
     case (test_name)
       "workload", "bank_rotation", "skip_ahead", "two_channels", "resets", "backpressure",
-      "channels", "formats", "pyramid", "odd_height", "framing": ;
+      "channels", "formats", "pyramid", "odd_height", "framing", "done_race": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!stop_requested) load_case();
@@ -1533,6 +1789,7 @@ module fpn_merge_tb;
         "resets": run_resets();
         "framing": run_framing();
         "backpressure": run_backpressure();
+        "done_race": run_done_race();
         default: run_levels(32'h0);
       endcase
     end

@@ -303,7 +303,11 @@ CASES = {
     "pyramid": lambda: pyramid_case(109),
     "odd_height": lambda: simple_case(110, channels=2, height=5, width=59, strips=2, coarse_en=1, cshift=4),
     "framing": lambda: simple_case(111, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
+    "done_race": lambda: simple_case(112, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
 }
+
+# the cases that the bench also runs at 2 lanes, in tests/cases/two_lanes
+TWO_LANE_CASES = ["two_channels", "odd_height", "backpressure"]
 
 
 # files
@@ -411,15 +415,21 @@ def compare(expected_root, actual_root, names):
 
 
 def main():
+    global LANES
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=HERE, help="folder that receives the case folders")
+    parser.add_argument("--out", help="folder that receives the case folders (default tests/cases, or tests/cases/two_lanes)")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4, help="lane count of the stream layouts")
     parser.add_argument("--check", action="store_true", help="regenerate into a scratch folder and compare with --out")
-    parser.add_argument("cases", nargs="*", help="cases to write (default all)")
+    parser.add_argument("cases", nargs="*", help="cases to write (default all of the lane count)")
     arguments = parser.parse_args()
-    names = arguments.cases or list(CASES)
-    unknown = [name for name in names if name not in CASES]
+    LANES = arguments.lanes
+    known = list(CASES) if LANES == 4 else TWO_LANE_CASES
+    if arguments.out is None:
+        arguments.out = HERE if LANES == 4 else os.path.join(HERE, "two_lanes")
+    names = arguments.cases or known
+    unknown = [name for name in names if name not in known]
     if unknown:
-        parser.error(f"unknown cases {unknown}, known {list(CASES)}")
+        parser.error(f"unknown cases {unknown} at {LANES} lanes, known {known}")
 
     if not arguments.check:
         generate(arguments.out, names)

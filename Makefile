@@ -119,8 +119,11 @@ views: gds
 	@ls $(VIEWS)
 	@$(MAKE) -s -f scripts/signoff_checks.mk views-check VIEWS_DIR=$(VIEWS)
 
+# SIGNOFF_FLAGS such as --release or --record are passed on to the sign-off run
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; \
 	 else echo "own-checks: no such target, the project's own checks did not run"; exit 1; fi
 

@@ -92,6 +92,22 @@ foreach clock {clk cfg_clk} {
   }
 }
 
+# each memory's clock arrival against its worst paths at SS
+puts [format "  %-24s %9s %12s %12s %12s" memory clock_ps write_setup read_setup input_hold]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set clock_pins [get_pins -quiet $name/*clk]
+  set inputs [get_pins -quiet $name/* -filter "direction == input"]
+  set arrival [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+  set slacks {}
+  foreach {delay option pins} [list max -to $inputs max -from $clock_pins min -to $inputs] {
+    set ends [find_timing_paths -path_delay $delay $option $pins -group_path_count 1]
+    lappend slacks [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+  }
+  puts [format "  %-24s %9.1f %12s %12s %12s" $name $arrival {*}$slacks]
+}
+
 if {$faults} {
   puts "clock report: $faults faults"
   exit 1

@@ -109,13 +109,86 @@ proc annotate {paths scope} {
       incr annotated
     }
   }
+  set ::activity $activity
   return [list $seconds $annotated $pins]
 }
 
+# toggle count and share of time at 1 of a net in the annotated window
+proc net_activity {net} {
+  set name [string map {\\ {}} [get_full_name $net]]
+  if {![dict exists $::activity $name]} {
+    error "no activity for $name"
+  }
+  lassign [dict get $::activity $name] t0 t1 tx tc
+  return [list $tc [expr {$t0 + $t1 > 0 ? double($t1) / ($t0 + $t1) : 0.0}]]
+}
+
+proc cell_pin {cell port} {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $port} {
+      return $pin
+    }
+  }
+  error "[get_full_name $cell] has no pin $port"
+}
+
+proc port_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  return [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+}
+
+proc output_nets {cell} {
+  return [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+}
+
+# registers, inferred clock gates, buffers and other cells that a clock net reaches through
+# buffers, inverters and inferred gates; the root gates end the search
+proc clock_branch {net} {
+  set branch [dict create registers {} gates {} buffers {} other {}]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+        dict lappend branch registers $cell
+      } elseif {[regexp {^ICG} $master]} {
+        if {![string match u_cg_* [get_full_name $cell]]} {
+          dict lappend branch gates $cell
+          lappend nets {*}[output_nets $cell]
+        }
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        dict lappend branch buffers $cell
+        lappend nets {*}[output_nets $cell]
+      } else {
+        dict lappend branch other $cell
+      }
+    }
+  }
+  return $branch
+}
+
+# power of a list of cells in the annotated window, in mW
+proc cells_power {cells} {
+  set power 0.0
+  foreach cell $cells {
+    set power [expr {$power + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+  }
+  return [expr {$power * 1e3}]
+}
+
 # standard-cell power of a window: the design's total less the memories and pads, in mW
-proc window_power {paths scope} {
+proc window_power {paths scope window} {
   lassign [annotate $paths $scope] seconds annotated pins
   set power [sta::design_power [sta::cmd_scene]]
+  foreach group {total sequential combinational clock macro pad} index {0 4 8 12 16 20} {
+    puts $::tables(groups) [format "%s %.0f %s %.6f %.6f %.6f %.6f" $window [expr {$seconds * 1e9}] $group \
+                              {*}[lmap value [lrange $power $index [expr {$index + 3}]] {expr {$value * 1e3}}]]
+  }
+  branch_activity $window
+  memory_activity $window
   set total [lindex $power 3]
   set sequential [lindex $power 7]
   set combinational [lindex $power 11]
@@ -127,10 +200,82 @@ proc window_power {paths scope} {
             [expr {$macro * 1e3}] [expr {$seconds * 1e9}] $annotated $pins]
 }
 
+# the tables of the split, for the power summary
+foreach name {groups branches branch_activity memories} {
+  set tables($name) [open $::env(POWER_TABLES)/$name.txt w]
+}
+puts $tables(groups) "window ns group internal_mw switching_mw leakage_mw total_mw"
+puts $tables(branches) "branch kind registers gates buffers other units"
+puts $tables(branch_activity) "branch window clock_toggles clock_share enable_duty enable_toggles clock_mw register_mw"
+puts $tables(memories) "instance master window pin duty toggles liberty_mw"
+
+# what each root gate clocks, and what stays on the clock ports' own branches
+set branches {}
+foreach gate [get_cells -quiet u_cg_*] {
+  if {![regexp {^ICG} [get_property $gate ref_name]]} continue
+  set name [lindex [split [get_full_name $gate] .] 0]
+  dict set branches $name [dict create kind root_gate root $gate clock [get_nets -of_objects [cell_pin $gate GCLK]] \
+                             enable [get_nets -of_objects [cell_pin $gate ENA]]]
+}
+foreach port {clk cfg_clk} {
+  if {[llength [get_ports -quiet $port]]} {
+    dict set branches $port [dict create kind clock_port root {} clock [port_net $port] enable {}]
+  }
+}
+dict for {name branch} $branches {
+  set cells [clock_branch [dict get $branch clock]]
+  dict set branches $name cells $cells
+  set units {}
+  foreach register [dict get $cells registers] {
+    dict incr units [lindex [split [string map {\\ {}} [get_full_name $register]] .] 0]
+  }
+  set masters {}
+  foreach cell [dict get $cells other] {
+    dict incr masters [get_property $cell ref_name]
+  }
+  set unit_text [join [lmap {unit count} [lsort -stride 2 $units] {string cat $unit : $count}] ,]
+  set other_text [join [lmap {master count} [lsort -stride 2 $masters] {string cat $master : $count}] ,]
+  puts $tables(branches) [format "%s %s %d %d %d %s %s" $name [dict get $branch kind] [llength [dict get $cells registers]] \
+                            [llength [dict get $cells gates]] [llength [dict get $cells buffers]] \
+                            [expr {$other_text eq "" ? "-" : $other_text}] [expr {$unit_text eq "" ? "-" : $unit_text}]]
+}
+
+# clock pulses of each branch as a share of the clock port's, its enable, and its power
+proc branch_activity {window} {
+  set port_toggles [lindex [net_activity [port_net clk]] 0]
+  dict for {name branch} $::branches {
+    lassign [net_activity [dict get $branch clock]] toggles
+    set reference [expr {$name eq "cfg_clk" ? $toggles : $port_toggles}]
+    set share [expr {$reference > 0 ? double($toggles) / $reference : 0.0}]
+    set enable_text "- -"
+    if {[dict get $branch enable] ne ""} {
+      lassign [net_activity [dict get $branch enable]] enable_toggles duty
+      set enable_text [format "%.4f %d" $duty $enable_toggles]
+    }
+    set cells [dict get $branch cells]
+    set clock_cells [concat [dict get $branch root] [dict get $cells gates] [dict get $cells buffers]]
+    puts $::tables(branch_activity) [format "%s %s %d %.4f %s %.6f %.6f" $name $window $toggles $share $enable_text \
+                                       [cells_power $clock_cells] [cells_power [dict get $cells registers]]]
+  }
+}
+
+# access of each memory: the share of time that its enables are high
+proc memory_activity {window} {
+  foreach memory [get_cells -quiet -filter "is_memory" *] {
+    set power [cells_power [list $memory]]
+    foreach pin [get_pins -quiet -of_objects $memory -filter "direction == input"] {
+      if {![regexp {^(ce|ren|wen)_in$} [get_property $pin lib_pin_name]]} continue
+      lassign [net_activity [get_nets -of_objects $pin]] toggles duty
+      puts $::tables(memories) [format "%s %s %s %s %.4f %d %.6f" [get_full_name $memory] [get_property $memory ref_name] \
+                                  $window [get_property $pin lib_pin_name] $duty $toggles $power]
+    }
+  }
+}
+
 set scope $::env(POWER_SCOPE)
 puts "power: netlist $::env(POWER_NETLIST), layout $::env(POWER_DEF), parasitics $parasitics, TT 0.7 V 25 C"
 foreach window {load idle} path [list $::env(LOAD_SAIF) $::env(IDLE_SAIF)] {
-  lassign [window_power $path $scope] cells sequential combinational clock macro ns annotated pins
+  lassign [window_power $path $scope $window] cells sequential combinational clock macro ns annotated pins
   set power($window) $cells
   set share [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
   puts [format "%-4s window %9.0f ns: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), memories %.3f mW left out; activity on %.1f%% of %d pins" \
@@ -139,6 +284,11 @@ foreach window {load idle} path [list $::env(LOAD_SAIF) $::env(IDLE_SAIF)] {
     fault "$window window: activity on only [format %.1f $share]% of the pins"
   }
 }
+
+foreach name [array names tables] {
+  close $tables($name)
+}
+puts "power tables: [join [lmap name [lsort [array names tables]] {string cat $::env(POWER_TABLES)/$name.txt}] {, }]"
 
 set limit 0.15
 if {$power(load) <= 0.0} {

@@ -2,7 +2,7 @@ DESIGN ?= fpn_merge
 BUILD ?= build/$(DESIGN)
 RESULTS ?= $(BUILD)/layout
 ifndef PLATFORM_DIR
-include flow/config.mk
+include flow/config.mk flow/closing.mk
 endif
 include tools/checks.mk
 
@@ -14,7 +14,8 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(firstword $(wildcard $(RESULTS)/scan_chains_cts.txt) $(RESULTS)/scan_chains.txt)
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report
+.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
+  latency-report power-summary
 
 own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check instance-report
 
@@ -81,9 +82,20 @@ STAGE_SDC ?= constraints/func.sdc
 stage-report:
 	@mkdir -p $(CHECKS)/stage_report
 	@CHECK_DB=$(STAGE_DB) CHECK_SPEF=$(STAGE_SPEF) CHECK_SDC=$(STAGE_SDC) STAGE_TABLE=$(CHECKS)/stage_report/registers.txt \
-	  $(CHECK_PNR) scripts/stage_report.tcl > $(CHECKS)/stage_report/report.log 2>&1; \
+	  STAGE_SUMMARY=$(CHECKS)/stage_report/stages.txt $(CHECK_PNR) scripts/stage_report.tcl > $(CHECKS)/stage_report/report.log 2>&1; \
 	status=$$?; grep -E '^(stage|  |smoothing|merge|FAULT|register|STAGE|Error|\[ERROR)' $(CHECKS)/stage_report/report.log; \
 	[ $$status -eq 0 ] && grep -q '^STAGE REPORT PASS' $(CHECKS)/stage_report/report.log
+
+# the stage report of the last own checks as runs/fixed_latency.rst, for the named run
+RUN_NAME ?=
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+LATENCY_REPORT ?= runs/fixed_latency.rst
+
+latency-report:
+	@[ -n "$(RUN_NAME)" ] || { echo "latency report: RUN_NAME names no run"; exit 1; }
+	@python3 scripts/fixed_latency_report.py --stages $(CHECKS)/stage_report/stages.txt --log $(CHECKS)/stage_report/report.log \
+	  --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --output $(LATENCY_REPORT) \
+	  --command 'make own-checks; make latency-report RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'
 
 # the routed database at SS; insertion delay and register skew as shares of each clock's period
 CLOCK_DB ?= $(STAGE_DB)
@@ -146,9 +158,18 @@ POWER_SCOPE ?= fpn_merge_tb/dut
 power-report:
 	@mkdir -p $(CHECKS)/power
 	@POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_NETLIST=$(POWER_NETLIST) POWER_SCOPE=$(POWER_SCOPE) \
-	  LOAD_SAIF="$(LOAD_SAIF)" IDLE_SAIF="$(IDLE_SAIF)" $(CHECK_STA) scripts/power_ratio.tcl > $(CHECKS)/power/power.log 2>&1; \
+	  LOAD_SAIF="$(LOAD_SAIF)" IDLE_SAIF="$(IDLE_SAIF)" POWER_TABLES=$(CHECKS)/power $(CHECK_STA) scripts/power_ratio.tcl > $(CHECKS)/power/power.log 2>&1; \
 	status=$$?; grep -E '^(power|load|idle|FAULT|POWER|Error|\[ERROR)' $(CHECKS)/power/power.log; \
 	[ $$status -eq 0 ] && grep -q '^POWER RATIO PASS' $(CHECKS)/power/power.log
+
+# the power check's tables of the last own checks as runs/power.rst, for the named run
+POWER_SUMMARY ?= runs/power.rst
+
+power-summary:
+	@[ -n "$(RUN_NAME)" ] || { echo "power summary: RUN_NAME names no run"; exit 1; }
+	@python3 scripts/power_summary.py --tables $(CHECKS)/power --limits signoff/$(DESIGN).limits.toml --rtl rtl/$(DESIGN).sv \
+	  --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --output $(POWER_SUMMARY) \
+	  --command 'make own-checks; make power-summary RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'
 
 # instances by class, and what each hold buffer protects
 INSTANCE_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
@@ -244,3 +265,12 @@ crossing-test:
 	  && grep 'fail unlisted/' $(CROSSING_BAD)/signoff.log | grep -q -F '$(CROSSING_FROM) (cfg_clk) to $(CROSSING_TO) (clk)' \
 	  || { echo "FAIL: crossings did not name $(CROSSING_FROM) to $(CROSSING_TO), see $(CROSSING_BAD)/signoff.log"; exit 1; }
 	@echo "ok: crossings rejected $(CROSSING_FROM) to $(CROSSING_TO):"; grep 'fail unlisted/' $(CROSSING_BAD)/signoff.log | sed 's/^ */  /'
+
+# hold endpoints of the clock tree stage by path and mode, as its hold repair found them
+HOLD_DB ?= $(RESULTS)/cts.odb
+
+hold-classes:
+	@mkdir -p $(CHECKS)/hold_classes
+	@CHECK_DB=$(HOLD_DB) $(CHECK_PNR) scripts/hold_classes.tcl > $(CHECKS)/hold_classes/report.log 2>&1; \
+	status=$$?; grep -E '^(hold|  |FAULT|HOLD|Error|\[ERROR)' $(CHECKS)/hold_classes/report.log; \
+	[ $$status -eq 0 ] && grep -q '^HOLD CLASSES DONE' $(CHECKS)/hold_classes/report.log

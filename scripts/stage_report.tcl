@@ -71,7 +71,7 @@ proc loads {net} {
 }
 
 # longest register-to-register path ending at a pin, from the launching clock pin to the
-# endpoint's setup time, in ps
+# endpoint's setup time, with the start pin and the path's slack, in ps
 proc path_length {pins} {
   set ends [find_timing_paths -from [get_clocks clk] -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -89,12 +89,14 @@ proc path_length {pins} {
   }
   set edge [expr {[$end target_clk_time] - $::period_ps * 1e-12}]
   set length [expr {([$end data_arrival_time] - $edge + [$end margin]) * 1e12 - $launch}]
-  return [list $length $start]
+  return [list $length $start [expr {[$end slack] * 1e12}]]
 }
 
 set table [open $::env(STAGE_TABLE) w]
-puts "stage report: $::env(CHECK_DB), parasitics $parasitics, SS, period [format %.0f $period_ps] ps"
-puts $table "path stage register longest_ps use loads start"
+set summary [open $::env(STAGE_SUMMARY) w]
+puts "stage report: $::env(CHECK_DB), parasitics $parasitics, SS, period [format %.0f $period_ps] ps, use at least [format %.0f [expr {100 * $minimum_use}]]%, at most $load_limit loads"
+puts $table "path stage register longest_ps use loads start slack_ps"
+puts $summary "path stage registers memories longest_ps use slack_ps launch capture least_slack_ps least_slack_end loads loads_register verdict"
 
 foreach {path_name scope start_patterns} {
   smoothing u_smooth {u_smooth.read_* u_smooth.bank_read* u_smooth.bank_address*}
@@ -152,7 +154,13 @@ foreach {path_name scope start_patterns} {
     set memories {}
     set longest 0.0
     set longest_start ""
+    set longest_launch -
+    set longest_capture -
+    set longest_slack ""
+    set least_slack ""
+    set least_slack_end -
     set most_loads 0
+    set most_loads_register -
     foreach name $names {
       if {[string match */* $name]} {
         set macro [regsub {\.u_macro$} [lindex [split $name /] 0] {}]
@@ -172,7 +180,10 @@ foreach {path_name scope start_patterns} {
             set loads [expr {max($loads, [loads [$iterm getNet]])}]
           }
         }
-        set most_loads [expr {max($most_loads, $loads)}]
+        if {$loads > $most_loads} {
+          set most_loads $loads
+          set most_loads_register $name
+        }
         if {$loads > $load_limit} {
           incr over_limit
           incr ::faults
@@ -186,11 +197,18 @@ foreach {path_name scope start_patterns} {
         puts $table "$path_name $stage $name - - $loads -"
         continue
       }
-      lassign $result length start
-      puts $table [format "%s %d %s %.0f %.3f %s %s" $path_name $stage $name $length [expr {$length / $period_ps}] $loads $start]
+      lassign $result length start slack
+      puts $table [format "%s %d %s %.0f %.3f %s %s %.1f" $path_name $stage $name $length [expr {$length / $period_ps}] $loads $start $slack]
       if {$length > $longest} {
         set longest $length
         set longest_start "$start to $name"
+        set longest_launch $start
+        set longest_capture $name
+        set longest_slack $slack
+      }
+      if {$least_slack eq "" || $slack < $least_slack} {
+        set least_slack $slack
+        set least_slack_end $name
       }
     }
     set use [expr {$longest / $period_ps}]
@@ -201,21 +219,31 @@ foreach {path_name scope start_patterns} {
     # stage into the read address register lies before the path's start
     if {[llength $memories]} {
       set verdict "memory input, not judged"
+      set verdict_key memory_input
     } elseif {[dict exists $memory_stages [expr {$stage - 1}]]} {
       set verdict "memory output, not judged"
+      set verdict_key memory_output
     } elseif {$stage == 0} {
       set verdict "before the read address, not judged"
+      set verdict_key before_start
     } elseif {$longest == 0.0} {
       set verdict "no timed path"
+      set verdict_key no_path
       fault "$path_name stage $stage: no timed register-to-register path"
     } elseif {$use < $minimum_use} {
       set verdict "under [format %.0f [expr {100 * $minimum_use}]]%"
+      set verdict_key under
       fault "$path_name stage $stage uses [format %.1f [expr {100 * $use}]]% of the period ($longest_start)"
     } else {
       set verdict ok
+      set verdict_key ok
     }
     set memory_text [expr {[llength $memories] ? [join [lsort $memories] ,] : "-"}]
     puts [format "  %-5d %9d %-40s %10.0f %5.1f%% %6d  %s" $stage $registers $memory_text $longest [expr {100 * $use}] $most_loads $verdict]
+    set slack_text [expr {$longest_slack eq "" ? "-" : [format %.1f $longest_slack]}]
+    set least_text [expr {$least_slack eq "" ? "-" : [format %.1f $least_slack]}]
+    puts $summary [format "%s %d %d %s %.0f %.3f %s %s %s %s %s %d %s %s" $path_name $stage $registers $memory_text $longest $use \
+                     $slack_text $longest_launch $longest_capture $least_text $least_slack_end $most_loads $most_loads_register $verdict_key]
   }
   set outside 0
   foreach inst [$block getInsts] {
@@ -229,8 +257,10 @@ foreach {path_name scope start_patterns} {
   }
 }
 close $table
+close $summary
 
 puts "register table: $::env(STAGE_TABLE)"
+puts "stage table: $::env(STAGE_SUMMARY)"
 if {$faults} {
   puts "stage report: $faults faults"
   exit 1

@@ -167,4 +167,4 @@ ASAP7's scan flops have only QN, so each flop inverts (kind ``inverting``), and 
 Estimates
 ---------
 
-The kit's SRAM and register file views are typical-only. Every path through them is derated by 10% in both directions, and their timing in the models is an estimate. Their power is taken at the specified 4 mW for each 256x64, 6 mW for the 256x128 and 3 mW for each 64x64, 42 mW together, so the IR drop and the full-load current rest on that figure.
+The kit's SRAM and register file views are typical-only. Every path through them is derated by 10% in both directions, and their timing in the models is an estimate. Their power is taken at the specified 4 mW for each 256x64, 6 mW for the 256x128 and 3 mW for each 64x64, 38 mW together, so the IR drop and the full-load current rest on that figure.

@@ -186,7 +186,7 @@ Power grid
 
 The standard-cell rails are on M1 and M2, and the only other supply metal is a mesh on M8 and M9 joined to the rails by via stacks, with the block's supply pins on M9. M3 to M7 carry signals alone. Over the macros, M9 straps at a pitch below 8.36 um reach the macros' M4 supply stripes through via stacks. Each register-file column is centred on a strap, so that a strap of one net feeds its stripes in the middle and two of the other net feed them near both ends; fed from one strap off centre, a register file dropped half as much again. Every macro is placed with the ends of its stripes at least 0.1 um clear of a strap's edge, because a strap that covers a stripe's end gets a via stack cut to the overlap, whose M5 pad can break M5.W.3.
 
-Static IR drop is at most 3% of the supply on each rail. The macros are taken at 4 mW for each 256x64, 6 mW for the 256x128 and 3 mW for each 64x64, 42 mW together. Because the block is one level, the whole 3% belongs to it; at the NPU level the parent grid has its own share.
+Static IR drop is at most 3% of the supply on each rail. The macros are taken at 4 mW for each 256x64, 6 mW for the 256x128 and 3 mW for each 64x64, 38 mW together for the five 256x64, the 256x128 and the four 64x64. Because the block is one level, the whole 3% belongs to it; at the NPU level the parent grid has its own share.
 
 Timing corners and Vt
 ---------------------

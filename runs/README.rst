@@ -24,9 +24,10 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 10   GDS, output buffers, ECO hold   +16.8 ps         0         +26.1 ps   +9.7 ps        98        0           16,107    ``signoff.rst``
 11   GDS, register files centred     +17.0 ps         0         +17.3 ps   +6.0 ps        not kept  0           16,208    ``macro_supply.rst``
 12   GDS, rail ends clear of straps  +20.2 ps         0         +11.4 ps   +4.6 ps        83        0           16,076    ``macro_supply.rst``
+13   GDS, memory clocks, chains      +35.7 ps         0         +16.6 ps   +4.8 ps        127       0           15,745    ``closure.rst``
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
-Runs 3, 7, 8, 9, 10 and 12 went through the whole sign-off (``signoff.rst``). Run 7 is the first
+Runs 3, 7, 8, 9, 10, 12 and 13 went through the whole sign-off (``signoff.rst``). Run 7 is the first
 on the RTL that copies the high-fanout registers of both fixed-latency paths (49,912
 synthesized cells against 46,917), so its outline is larger.
 
@@ -52,3 +53,8 @@ folder gave the same final DEF, netlist, SPEF and chain file byte for byte as th
 build. The GDS differed only in the dates of its library and cell header records.
 The same held for run 12 (commit ``976846c``), rebuilt after a clean-clone run of
 ``.ci/run``, which passed.
+
+Run 13 (flow of commit ``85c993a``) mirrors the macros so that their clock pins face the
+rows, clocks the memories ahead of the registers and orders the shift links by clock
+arrival after the tree (``closure.rst``). It halved the hold buffers and the register skew.
+The crossing list was narrowed on run 12's layout (``crossings.rst``).

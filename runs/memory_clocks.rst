@@ -44,3 +44,7 @@ On the routed layout of run 10, ``make clock-report`` read the memory clock pins
 The memories are therefore not clocked ahead of the registers as the stage means them to
 be: the nets within 40 um that feed their buffers lie about as deep in the tree as the
 registers' leaves. Timing met with this, and the arrival was not tuned further.
+
+Run 13 made the stage's intent hold: the macros are mirrored so that their clock pins lie
+next to the rows, and the memories are clocked about 100 ps ahead of the registers
+(``closure.rst``).

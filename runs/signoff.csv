@@ -5,17 +5,17 @@ fpn_merge,bench_lanes,4
 fpn_merge,bench_load_end_ns,235826
 fpn_merge,bench_load_start_ns,61504
 fpn_merge,bench_pixel_cycles,1096
-fpn_merge,cell_area_um2,10140.1
+fpn_merge,cell_area_um2,9808.67
 fpn_merge,core_area_um2,26220
 fpn_merge,die_area_um2,26943.7
 fpn_merge,excepted_endpoints,134
 fpn_merge,exceptions,12
-fpn_merge,hold_slack_ns,0.005966
+fpn_merge,hold_slack_ns,0.009521
 fpn_merge,max_delays_ns,4.889
 fpn_merge,period_ns,0.889
 fpn_merge,pixel_cycles_at_4_lanes,1096
-fpn_merge,power_mw,100.797
-fpn_merge,setup_slack_ns,0.026515
+fpn_merge,power_mw,100.27
+fpn_merge,setup_slack_ns,0.042355
 fpn_merge,synth_cells,49902
 fpn_merge,timed_endpoints,52723
-fpn_merge,wire_length_um,355330
+fpn_merge,wire_length_um,344975

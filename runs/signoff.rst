@@ -214,3 +214,56 @@ is 12 sequencer registers (``u_seq.smooth_row_bank``, ``u_seq.drain_group`` and 
 ``u_seq.smooth_channel`` bit) at 368 to 369 ps, against 340 ps or less at every other
 register; they sit behind two of the inferred clock gates, whose gated branches the builder
 balanced only coarsely against the rest. Timing met with it, and the tree was not changed.
+
+Run 13 (memory clocks ahead, shift links ordered, crossing list named)
+----------------------------------------------------------------------
+
+The layout of ``closure.rst`` was built from a clean clone of commit ``da44784`` with
+``make signoff SIGNOFF_FLAGS="--record -j 8"``, in an empty build folder, and passed every
+group::
+
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        3 of 3 items passed
+  SIGNOFF PASS fpn_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+mode   setup SS    hold SS     setup TT    hold TT     setup FF    hold FF
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+func   +42.4 ps    +25.4 ps    +200.3 ps   +16.1 ps    +246.7 ps   +9.5 ps
+shift  +4,824 ps   +25.4 ps    +4,871 ps   +16.1 ps    +4,897 ps   +9.5 ps
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+
+=================  ==============  ==============
+figure             run 12          run 13
+=================  ==============  ==============
+setup, worst       +26.5 ps        +42.4 ps
+hold, worst        +6.0 ps         +9.5 ps
+IR drop VDD, VSS   1.98%, 1.88%    1.98%, 1.88%
+cell area          10,140 um2      9,809 um2
+wire length        not kept        344,975 um
+total power        100.80 mW       100.27 mW
+die area           26,944 um2      26,944 um2
+=================  ==============  ==============
+
+The worst setup path at SS runs from a smoothing product register into the adder tree
+(``u_smooth.products[17]`` to ``u_smooth.tree_sum[18]``), and the worst hold, at FF, from a
+lateral header weight register into ``u_lat.bias[52]``, one of the weight-register
+transfers that ``closure.rst`` leaves to the repair. Port skew at the ``clk`` port
+registers was at most 21.1 ps at SS against 44.5 ps, and clock-pin slew 33.5 ps at TT. The
+die-area goal read 26,944 um2 within its bounds of 26,943 to 26,944 um2. Coverage read 100%
+of lines and 99.6% of branches, and the mutants check caught 27 of 30 (18 of 20 in control
+logic), with the survivors of ``doc/verification.rst``. The run took 62 minutes beside
+other jobs, and ``runs/signoff.csv`` now holds its figures.
+
+DRC judged 59 of the 294 windows. Six more draws on the same layout, ``signoff run
+signoff/fpn_merge.toml --only drc --seed N`` for N = 2 to 7, each in a folder of its own,
+passed. The draws may overlap, so part of the die was not checked by any of them.
+
+The crossing list names the six launch register groups (``crossings.rst``); ``crossings``
+passed with it on this layout.

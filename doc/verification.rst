@@ -135,7 +135,10 @@ target              what it judges
 ``views-check``     the hand-off views against each other and against ``doc/integration.rst``:
                     pins, edges and layers, model arcs at SS and FF, chains, eight copies on
                     the track grid; run at the end of ``make views``
+``instance-report`` every instance in a class, and what each hold buffer protects
 ==================  ==========================================================================
+
+Two records in ``runs/`` are written from these checks' tables on the signed-off layout: ``make latency-report`` writes ``runs/fixed_latency.rst`` from the stage report, with each stage's longest path, slack and largest register fanout, and ``make power-summary`` writes ``runs/power.rst`` from the power check, with the power by group, the SRAMs and what each root clock gate clocks. Both read the tables of the last ``make own-checks`` and name the run given in ``RUN_NAME`` and the commit in ``RUN_COMMIT``. ``make hold-classes`` reads the clock tree stage's database and lists its hold endpoints by path and mode (``runs/closure.rst``). These three are reports and judge nothing.
 
 The bad input of ``views-check`` is an abstract with a renamed pin and a pin moved to the north edge (``tests/cases/views_bad``). ``make_views.py`` there writes the other views from the pin table of ``doc/integration.rst`` around it, so the test needs no routed layout.
 

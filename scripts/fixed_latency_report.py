@@ -1,7 +1,6 @@
-import argparse
 import re
 
-from report_tables import fail, instance_name, number, read_table, table
+from report_tables import fail, instance_name, number, read_table, report_arguments, table
 
 COLUMNS = ("path stage registers memories longest_ps use slack_ps launch capture least_slack_ps "
            "least_slack_end loads loads_register verdict").split()
@@ -20,16 +19,7 @@ PATHS = {
     "merge": ("Merge path", "the lateral partial-sum read address register", "the merged-bank write", 11),
 }
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--stages", required=True)
-parser.add_argument("--log", required=True)
-parser.add_argument("--run", required=True)
-parser.add_argument("--commit", required=True)
-parser.add_argument("--command", required=True)
-parser.add_argument("--output", required=True)
-arguments = parser.parse_args()
-if not arguments.run.strip() or not arguments.commit.strip():
-    fail("the run and the commit must be named")
+arguments = report_arguments("stages", "log")
 
 # the check's own lines
 try:

@@ -1,20 +1,9 @@
-import argparse
 import re
 import tomllib
 
-from report_tables import fail, number, read_table, table
+from report_tables import fail, number, read_table, report_arguments, table
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--tables", required=True, help="folder of the power check's tables and logs")
-parser.add_argument("--limits", required=True)
-parser.add_argument("--rtl", required=True)
-parser.add_argument("--run", required=True)
-parser.add_argument("--commit", required=True)
-parser.add_argument("--command", required=True)
-parser.add_argument("--output", required=True)
-arguments = parser.parse_args()
-if not arguments.run.strip() or not arguments.commit.strip():
-    fail("the run and the commit must be named")
+arguments = report_arguments("tables", "limits", "rtl")
 folder = arguments.tables
 
 

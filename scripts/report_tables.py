@@ -1,9 +1,21 @@
+import argparse
 import re
 import sys
 
 
 def fail(message):
     sys.exit(f"report not written: {message}")
+
+
+def report_arguments(*inputs):
+    """the inputs named, then the run, its commit, the command that writes the report and the output"""
+    parser = argparse.ArgumentParser()
+    for name in inputs + ("run", "commit", "command", "output"):
+        parser.add_argument(f"--{name}", required=True)
+    arguments = parser.parse_args()
+    if not arguments.run.strip() or not arguments.commit.strip():
+        fail("the run and the commit must be named")
+    return arguments
 
 
 def read_table(path, columns):

@@ -118,25 +118,25 @@ Own sign-off checks
 
 The sign-off command does not trace scan chains or judge the targets below, so ``make own-checks`` runs them after it, on the routed layout. ``make own-check-tests``, which CI runs, gives each a bad input of its own from ``tests/cases/`` and requires it to fail and name every fault.
 
-==================  ==========================================================================
-target              what it judges
-==================  ==========================================================================
-``scan-shift``      every one of the 12 chains of the final netlist shifts a pattern from
-                    ``scan_in`` to ``scan_out`` in the length that the chain file gives
-``xprop``           no control output is unknown after reset, on the RTL and the synthesized
-                    netlist, from unknown register values
-``power-ratio``     idle against full-load standard-cell power at TT, 0.7 V, 25 C, from the
-                    workload's activity on the final netlist and parasitics (limit 15%)
-``stage-report``    stage use at SS on both fixed-latency paths (60% of the period, SRAM
-                    access aside) and register fanout (24 loads)
-``clock-report``    routed utilization (75%), insertion delay (half the period) and register
-                    skew (10% of the period) at SS for ``clk`` and ``cfg_clk``
-``lanes-check``     ``LANES`` = 2 and 4 elaborate and 3 is refused
-``views-check``     the hand-off views against each other and against ``doc/integration.rst``:
-                    pins, edges and layers, model arcs at SS and FF, chains, eight copies on
-                    the track grid; run at the end of ``make views``
-``instance-report`` every instance in a class, and what each hold buffer protects
-==================  ==========================================================================
+=====================  ==========================================================================
+target                 what it judges
+=====================  ==========================================================================
+``scan-shift``         every one of the 12 chains of the final netlist shifts a pattern from
+                       ``scan_in`` to ``scan_out`` in the length that the chain file gives
+``xprop``              no control output is unknown after reset, on the RTL and the synthesized
+                       netlist, from unknown register values
+``power-ratio``        idle against full-load standard-cell power at TT, 0.7 V, 25 C, from the
+                       workload's activity on the final netlist and parasitics (limit 15%)
+``stage-report``       stage use at SS on both fixed-latency paths (60% of the period, SRAM
+                       access aside) and register fanout (24 loads)
+``clock-report``       routed utilization (75%), insertion delay (half the period) and register
+                       skew (10% of the period) at SS for ``clk`` and ``cfg_clk``
+``lanes-check``        ``LANES`` = 2 and 4 elaborate and 3 is refused
+``views-check``        the hand-off views against each other and against ``doc/integration.rst``:
+                       pins, edges and layers, model arcs at SS and FF, chains, eight copies on
+                       the track grid; run at the end of ``make views``
+``instance-report``    every instance in a class, and what each hold buffer protects
+=====================  ==========================================================================
 
 Two records in ``runs/`` are written from these checks' tables on the signed-off layout: ``make latency-report`` writes ``runs/fixed_latency.rst`` from the stage report, with each stage's longest path, slack and largest register fanout, and ``make power-summary`` writes ``runs/power.rst`` from the power check, with the power by group, the SRAMs and what each root clock gate clocks. Both read the tables of the last ``make own-checks`` and name the run given in ``RUN_NAME`` and the commit in ``RUN_COMMIT``. ``make hold-classes`` reads the clock tree stage's database and lists its hold endpoints by path and mode (``runs/closure.rst``). These three are reports and judge nothing.
 

@@ -1,5 +1,5 @@
 Closure at the frozen outline: hold repair, register skew and memory clocks
-==========================================================================
+===========================================================================
 
 Run 12 passed sign-off, but 49,902 synthesized cells became 62,079 placed instances, its
 register skew of 86.5 ps used most of the plan's 88.9 ps, and its memories were clocked

@@ -152,7 +152,7 @@ check-tests:
 	scripts/expect_failure.sh scripts/vt_share.sh tests/cases/slvt_over/netlist.v $(SLVT_MAX_PCT)
 	scripts/expect_failure.sh $(CHECK_PNR_LOG) tools/log_excerpts/unmatched_constraints.log
 	scripts/expect_failure.sh env BENCH_LANES=2 tb/run.sh "+test=odd_height +lanes=2"
-	grep -q "^reason: counts.hex level 0: 2400 smoothed words" "build/tb_lanes_2/logs/test=odd_height,lanes=2.log"
+	grep -q "^reason: counts.hex level 0: 720 smoothed words" "build/tb_lanes_2/logs/test=odd_height,lanes=2.log"
 	scripts/expect_failure.sh env BENCH_LANES=2 tb/run.sh "+test=odd_height +cases=tests/cases/two_lanes_bad +lanes=2"
 	grep -q "^reason: merged word 0 " "build/tb_lanes_2/logs/test=odd_height,cases=tests_cases_two_lanes_bad,lanes=2.log"
 	scripts/expect_failure.sh env BENCH_PATCH=tests/cases/done_race_bad/clear_wins.patch tb/run.sh done_race

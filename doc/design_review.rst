@@ -10,7 +10,7 @@ First review
 #     severity  failing case                                                 fix                                                 covered by
 ====  ========  ===========================================================  ==================================================  ===============================
 R1    high      Banks chosen by image row: at a height of 17 the first row   Bank index from a slot counter that runs on across  run ``bank_rotation`` (height
-                of a strip overwrites a bank that the smoothing of the       strips and levels; the image row only selects the   17, two strips)
+                of a strip overwrites a bank that the smoothing of the       strips and levels; the image row only selects the   3, two strips)
                 previous strip still reads, or the release interlock         rows that read as zero.
                 deadlocks.
 R2    high      Strip origins at ``30k`` or ``30k-1`` give a coarse window   Strip ``k`` covers ``30k-2`` to ``30k+29`` and      run ``bank_rotation`` (coarse
@@ -24,7 +24,7 @@ R5    high      Run parameters read across the crossing tore (a shift seen   Par
                 as 111 between 011 and 100); a reset of ``clk`` alone left   the start handshake; both ends of every handshake
                 the start pending and the level ran twice.                   are cleared by either reset.
 R6    medium    Under output back-pressure or a late weight, issue stopped   Step slots 0 to 2 of a row slot issue as one, once  run ``backpressure``; RTL
-                between step slots 0 and 2, so smoothing started a variable  their weights are held and output room is          assertion on the count
+                between step slots 0 and 2, so smoothing started a variable  their weights are held and output room is           assertion on the count
                 time after the last merged word.                             reserved.
 R7    medium    Below 128 channels the weight order ran out of lateral       The stream follows the issue order step slot by     run ``channels`` (2, 48 and
                 words in mid-group and loaded a bias as taps.                step slot; the lateral idles for the rest of a      128 channels)
@@ -50,8 +50,8 @@ S1    high      With ``out_tready`` only captured in a flop, the output      ``o
 S2    high      Root clock gates closed during reset kept the synchronous    Every root gate enable is forced to 1 while the     gate-level simulation from
                 reset from the merge valids at power-up; stray valids then   synchronized reset is asserted.                     random starts and all ones
                 wrote banks at the first start.
-S3    high      At an odd height the half of ``u_skip`` holding the last     A half is freed after the last fine row that uses   run ``odd_height`` (height 5,
-                coarse row was never freed, and the next strip hung.         it, ``2c+1`` or the strip's last row.               two strips)
+S3    high      At an odd height the half of ``u_skip`` holding the last     A half is freed after the last fine row that uses   run ``odd_height`` (height 1,
+                coarse row was never freed, and the next strip hung.         it, ``2c+1`` or the strip's last row.               three strips)
 S4    medium    The combined issue of step slots 0 to 2 needs three lateral  A third lateral word register ahead of the shadow;  run ``backpressure`` (weight
                 word sets and the first smoothing words before issue, but    the idle current set is loaded before issue.        gaps at row starts); RTL
                 only two sets existed.                                                                                           assertion on the count

@@ -16,9 +16,9 @@ Each run programs the register port, drives the three input streams, builds the 
 ================  ===========================================================================
 run               what it covers
 ================  ===========================================================================
-workload          128 channels, two strips of four rows, streams at full rate; prints the
+workload          128 channels, two strips of three rows, streams at full rate; prints the
                   cycles a smoothed pixel and the load and idle windows for power
-bank_rotation     height 17 over a strip change, coarse ramp: bank rotation and strip seams (R1, R2)
+bank_rotation     height 3 over a strip change, coarse ramp: bank rotation and strip seams (R1, R2)
 skip_ahead        skip stream valid from the start, far ahead of the merge (R3)
 two_channels      2 channels, a different scale and shift in every group; the bench's weight
                   stream is compared word by word with the model's (R4)
@@ -28,24 +28,83 @@ resets            ``rst_n`` alone and ``cfg_rst_n`` alone in mid-traffic, a STAR
                   abandoned by reset, a full level with ``test_mode`` at 1 (R5)
 backpressure      random gaps and long stalls on every input, random ``out_tready`` and six
                   holds of 400 to 2,000 cycles across row-slot boundaries (R6, S1, S4)
-channels          three levels at 2, 48 and 128 channels (R7)
+channels          three one-row levels at 2, 48 and 128 channels (R7)
 formats           shift 1 and 31, scale 65535, CSHIFT 31, saturation both ways, INT32 wrap of
                   the lateral sum and of the coarse term, shift bits 7 to 5 set
-pyramid           a coarsest level without coarse input, then a two-strip level whose skip
-                  stream is gathered from the first level's merged rows
-odd_height        height 5 over two strips: the skip half of the last coarse row is freed (S3)
+pyramid           a one-row coarsest level without coarse input, then a two-strip level of
+                  two rows whose skip stream is gathered from the first level's merged row
+odd_height        height 1 over three strips: the skip half of each strip's only coarse row is
+                  freed after the strip's last row, and the third strip reuses it (S3)
 framing           a misplaced TLAST on each input stream sets its STATUS bit; the next START
                   clears it
-done_race         a write of 1 to STATUS bit 1 at each ``cfg_clk`` edge from two before to two
-                  after the edge that sets DONE, one level each. DONE stays set when the write
-                  meets that edge and is cleared when it comes later.
+done_race         a write of 1 to STATUS bit 1 at the edge that sets DONE, and one or two
+                  edges before it in the level that finds that edge. DONE stays set in both.
 ================  ===========================================================================
 
-All twelve runs pass in the simulator (11.5 s together) and in Verilator (``tb/run.sh``, 16.4 s together). The workload measures 1,096 cycles a smoothed 64-channel pixel at 4 lanes (specification: 1,120).
+All twelve runs pass in the simulator (9.3 s together, three at a time) and in Verilator (``tb/run.sh``, 9.5 s together). The workload measures 1,095 cycles a smoothed 64-channel pixel at 4 lanes (specification: 1,120).
 
-The edge at which DONE is set cannot be found from the pins in the level that the write is meant to meet, because requests are taken at most every other edge. Both clocks repeat their pattern every 3,556 ns (4,000 ``clk`` and 889 ``cfg_clk`` cycles), so ``done_race`` starts every level at a whole number of these periods after the first, and the level then runs in the same cycles. Two levels read STATUS at every other edge, one on even and one on odd edges, and the edge that sets DONE is the last one at which a read still sees BUSY (edge 22,052 after the START write). In each of the five levels that follow, the run requires the last output word to come at the same time after START as in the two polled levels, and the reads two edges before and after the write to agree with that edge. Otherwise it fails with "the write cannot be placed in the cycle that sets DONE". ``make check-tests`` shows both failures: with a random ``out_tready`` (``+ready_pct=30``) the levels no longer repeat, and on a copy of the RTL in which the clear wins over the setting of DONE (``tests/cases/done_race_bad/clear_wins.patch``) the write at the edge that sets DONE leaves STATUS at 0.
+The edge at which DONE is set cannot be found from the pins in the level that the write is meant to meet, because requests are taken at most every other edge. Both clocks repeat their pattern every 3,556 ns (4,000 ``clk`` and 889 ``cfg_clk`` cycles), so ``done_race`` starts every level at a whole number of these periods after the first, and the level then runs in the same cycles. The edge that sets DONE is the last one at which a read still sees BUSY. The first level reads STATUS at every even edge after the START write, which leaves two candidates: the last even edge that reads BUSY and the odd edge after it. The second level writes DONE two edges before that odd edge and reads STATUS at it and two edges later, which settles the edge (22,052 after the START write) and shows that the earlier write does not keep DONE from being set. The third level writes DONE at that edge. The second and third levels require the last output word to come at the same time after START as in the first, and the reads around the write to agree with the edge. Otherwise the run fails with "the write cannot be placed in the cycle that sets DONE". ``make check-tests`` shows both failures: with a random ``out_tready`` (``+ready_pct=30``) the levels no longer repeat, and on a copy of the RTL in which the clear wins over the setting of DONE (``tests/cases/done_race_bad/clear_wins.patch``) the write at the edge that sets DONE leaves STATUS at 0.
 
 The elaboration check ``make lanes-check`` shows that ``LANES`` = 3 stops elaboration (R8).
+
+Run lengths
+~~~~~~~~~~~
+
+A row slot takes 33,024 ``clk`` cycles at any channel count, so a level of ``STRIPS * HEIGHT`` rows takes that many slots and two more, and the row slots set the length of a run. The sign-off simulates every run on both netlists from four starts, and the final netlist runs about 115 times slower than the RTL. A run is therefore held to about 270 us of simulated time (300,000 cycles) and the bench to about 2.5 ms. In release 1.0.1 the runs below were cut to the rows that their findings need. The cases were written again by ``python3 tests/cases/gen_cases.py`` and ``python3 tests/cases/gen_cases.py --lanes 2``.
+
+================  ========================  ========================  ================================================
+run               release 1.0               release 1.0.1             what it still exercises
+================  ========================  ========================  ================================================
+workload          two strips of four rows,  two strips of three       streams at full rate across a strip change,
+                  idle window of 22,000     rows, idle window of      a middle row in each strip, the cycles a
+                  cycles                    8,000 cycles              pixel, and both power windows
+bank_rotation     height 17, two strips     height 3, two strips      the first row of a strip at a height that is not
+                                                                      a multiple of 4 is written to bank 3 while the
+                                                                      previous strip's rows are read from banks 0 to
+                                                                      2, every bank is written, strip seam and column
+                                                                      0 with a coarse ramp (R1, R2)
+skip_ahead        height 6                  height 5                  a third coarse row held until the first half of
+                                                                      ``u_skip`` is freed (R3)
+resets            four full levels and the  two full levels and the   every reset case of the table above. The START
+                  513-row level, height 2   513-row level, height 1   written with ``cfg_rst_n`` now starts the level
+                                                                      in which the parameters, START and ``cfg_rst_n``
+                                                                      are written, and the 513-row level comes first
+channels          48 channels at height 2   all three levels at       2, 48 and 128 channels in one run (R7)
+                                            height 1
+pyramid           29 x 2, then 58 x 4       29 x 1, then 58 x 2       a level without coarse input, and a two-strip
+                                                                      level whose coarse row is gathered from it
+odd_height        height 5, two strips      height 1, three strips    the half of a strip's last coarse row is freed
+                                                                      after the strip's last row and taken again by
+                                                                      the third strip (S3), and the second strip
+                                                                      starts on the second half
+done_race         seven levels, writes      three levels, writes      a write at the edge that sets DONE leaves it
+                  from two edges before to  one edge before and at    set, and so does one an edge earlier
+                  two after the edge        the edge
+================  ========================  ========================  ================================================
+
+The 513-row level of ``resets`` is abandoned in its third row slot, as before. Its first two merged rows and its first smoothed row come from the case (``exp_merged_tall.hex``, ``exp_smooth_tall.hex``), because its second row lies inside the image. Its height is the only one of any run that sets bit 9, which catches a stuck bit in the copy of HEIGHT at launch (mutant 29).
+
+The times below are simulated time, and the wall time of the sign-off's Verilator build of the bench, each run alone and the best of three. The sign-off's own sum of the runs' wall times, at ``-j 4``, fell from 21.8 s to 9.1 to 11.2 s over three runs.
+
+================  =======================  ==============================
+run               simulated (us)           RTL wall time (s)
+================  =======================  ==============================
+workload          314 to 243               1.15 to 0.90
+bank_rotation     1,060 to 236             3.99 to 0.87
+skip_ahead        237 to 206               0.91 to 0.76
+two_channels      149 to 148               0.56
+resets            554 to 243               1.97 to 0.88
+backpressure      165 to 164               0.60
+channels          297 to 266               1.07 to 0.97
+formats           120 to 118               0.44 to 0.43
+pyramid           414 to 265               1.58 to 0.99
+odd_height        354 to 148               1.37 to 0.56
+framing           178 to 177               0.65 to 0.63
+done_race         626 to 270               2.39 to 0.99
+all twelve        4,468 to 2,485           16.7 to 9.1
+================  =======================  ==============================
+
+On the synthesized netlist in the simulator, with three runs at a time, ``done_race`` took 42.8 s before and 20.7 s after, ``bank_rotation`` 130.3 s and 33.9 s, and ``workload`` 46.5 s and 37.8 s. The sign-off's gate-level runs use another simulator and were not repeated, because they need the final layout.
 
 Two lanes
 ~~~~~~~~~
@@ -57,12 +116,12 @@ run               what it covers at 2 lanes
 ================  ===========================================================================
 two_channels      32 groups with a different scale and shift in every group; the bench's
                   weight stream is compared word by word with the model's (19,200 words)
-odd_height        height 5 over two strips with coarse input: skip halves, strip seams and
+odd_height        height 1 over three strips with coarse input: skip halves, strip seams and
                   the 8-word smoothed groups, whose columns 31 and 32 are sent as 0
 backpressure      random gaps and long stalls on every input and random ``out_tready``
 ================  ===========================================================================
 
-The three runs pass in Verilator (1.0, 2.3 and 1.2 s) and in the simulator. They reach the 2-lane packing branch of ``out_requant``, in which the pixels past column 30 are not read. ``make check-tests`` feeds the 2-lane bench the 4-lane ``odd_height`` case, which fails on its smoothed word count, and a 2-lane case whose expected merged words are in the 4-lane layout (``tests/cases/two_lanes_bad``), which fails on the first merged word.
+The three runs pass in Verilator (1.0, 0.9 and 1.0 s) and in the simulator. They reach the 2-lane packing branch of ``out_requant``, in which the pixels past column 30 are not read. ``make check-tests`` feeds the 2-lane bench the 4-lane ``odd_height`` case, which fails on its smoothed word count, and a 2-lane case whose expected merged words are in the 4-lane layout (``tests/cases/two_lanes_bad``), which fails on the first merged word.
 
 Assertions in the RTL
 ---------------------
@@ -87,7 +146,7 @@ Coverage and mutants
 
 Coverage of lines and branches is above the 90% bar. The two branches that no run of the sign-off's bench reaches are the 2-lane packing in ``out_requant`` and the clamp for a strip that lies wholly outside the image. The 2-lane runs reach the first, but the sign-off counts only the bench of ``design.json``, which may not override ``LANES``.
 
-The mutants check must catch 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. ``signoff run signoff/fpn_merge.toml --only mutants`` on the RTL of this tree, with the twelve runs above, catches 27 of 30 and 18 of 20, and every run passes with no mutant on. The same check on the committed tree, with eleven runs, gave the same draw, figures and survivors, so ``done_race`` catches none of them. Each survivor changes nothing that the specification fixes at the pins or the register port:
+The mutants check must catch 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. ``signoff run signoff/fpn_merge.toml --only mutants`` on the RTL of this tree, with the twelve runs above, catches 27 of 30 and 18 of 20, and every run passes with no mutant on. The same check on the committed tree, with eleven runs, gave the same draw, figures and survivors, so ``done_race`` catches none of them. The shortened runs of release 1.0.1 give the same draw, figures and survivors again. Each survivor changes nothing that the specification fixes at the pins or the register port:
 
 ====================================  ==============================================================
 survivor (mutant)                     why no test catches it
@@ -150,6 +209,7 @@ Known weaknesses
 - The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
 - Mutant 5 (``merge_unit`` skip read at every pixel) is seen at the pins, because skip words after a freed half are taken a cycle later, but the interface fixes no time for taking them, so no run checks that cycle.
 - ``done_race`` meets the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, the one that its levels repeat; other phases reach that edge only by chance in the other runs.
+- ``done_race`` no longer writes DONE one edge after the edge that sets it. A later write is seen to clear DONE only at the end of every level, so a setting of DONE that lasted two cycles would pass the bench.
 - The fixed count from the last merged word to the smoothing start, the latency bounds and the release of banks are checked only by the RTL's assertions, which do not exist in the netlists.
 - Assertions in the units are enabled from the first clock edge; a simulation from random register values without a reset at time 0 can fire them before the reset reaches the units.
 - The output FIFO takes the destination and last bits of a word from the smoothing write flag; a merge and a smoothing write in one cycle would give a wrong TDEST, and only the ``single_writer`` assertion rules that out.

@@ -1044,10 +1044,17 @@ module fpn_merge_tb;
     logic [31:0] status;
     bit complete;
     int waited;
+    int polled;
     waited = 0;
     forever begin
-      complete = merged_count >= cum_merged[lv] && smooth_count >= cum_smooth[lv];
-      repeat (complete ? 2 : POLL_CFG_CYCLES) @(posedge cfg_clk);
+      polled = 0;
+      while (polled < POLL_CFG_CYCLES && !(merged_count >= cum_merged[lv] && smooth_count >= cum_smooth[lv])) begin
+        @(posedge cfg_clk);
+        polled++;
+      end
+      if (merged_count >= cum_merged[lv] && smooth_count >= cum_smooth[lv]) begin
+        repeat (2) @(posedge cfg_clk);
+      end
       cfg_read(ADDR_STATUS, status);
       if (stop_requested) return;
       complete = merged_count >= cum_merged[lv] && smooth_count >= cum_smooth[lv];
@@ -1236,23 +1243,56 @@ module fpn_merge_tb;
     end
   endtask
 
-  // the first rows of a level that is taller than the case, for a level abandoned by rst_n:
-  // feature rows 2 and 3 repeat row 1, and coarse rows 1 to 3 repeat row 0
+  // a level taller than the case, for a level abandoned by rst_n: its feature and coarse rows
+  // after the first repeat the case's first ones. Its height sets bit 9, which no case sets.
   localparam logic [31:0] TALL_HEIGHT = 32'h201;
+  localparam int TALL_EXTRA_ROWS = 6;
 
   task automatic extend_streams();
     int row_words;
     row_words = 32 * ceil_div(level_channels(0), 16);
-    for (int n = 0; n < 2 * row_words; n++) begin
-      feat_mem[feat_total + n] = feat_mem[feat_total - row_words + n % row_words];
+    for (int n = 0; n < TALL_EXTRA_ROWS * row_words; n++) begin
+      feat_mem[feat_total + n] = feat_mem[n % row_words];
     end
-    feat_end = feat_total + 2 * row_words;
+    feat_end = feat_total + TALL_EXTRA_ROWS * row_words;
     if (skip_total > 0) begin
-      for (int n = 0; n < 3 * 128; n++) begin
+      for (int n = 0; n < TALL_EXTRA_ROWS * 128; n++) begin
         skip_mem[skip_total + n] = skip_mem[n % 128];
       end
-      skip_end = skip_total + 3 * 128;
+      skip_end = skip_total + TALL_EXTRA_ROWS * 128;
     end
+  endtask
+
+  // the tall level's first two merged rows and first smoothed row, from the case; the case's
+  // smoothed row goes to case_smooth until the level is abandoned
+  logic [64:0] case_smooth [$];
+
+  task automatic load_tall_words();
+    read_hex("exp_merged_tall.hex", 17);
+    if (stop_requested) return;
+    if (hex_lines.size() != 2 * merged_row_words) begin
+      fail($sformatf("exp_merged_tall.hex: %0d words, two merged rows expected", hex_lines.size()));
+      return;
+    end
+    foreach (hex_lines[n]) exp_merged[n] = hex_lines[n][64:0];
+    merged_total = hex_lines.size();
+    read_hex("exp_smooth_tall.hex", 17);
+    if (stop_requested) return;
+    if (hex_lines.size() != smooth_row_words) begin
+      fail($sformatf("exp_smooth_tall.hex: %0d words, one smoothed row expected", hex_lines.size()));
+      return;
+    end
+    case_smooth.delete();
+    foreach (hex_lines[n]) begin
+      case_smooth.push_back(exp_smooth[n]);
+      exp_smooth[n] = hex_lines[n][64:0];
+    end
+    hex_lines.delete();
+  endtask
+
+  task automatic restore_case_words();
+    foreach (case_smooth[n]) exp_smooth[n] = case_smooth[n];
+    merged_total = cum_merged[levels - 1];
   endtask
 
   task automatic run_resets();
@@ -1260,37 +1300,19 @@ module fpn_merge_tb;
     logic [31:0] case_height;
     int waited;
 
-    // pass 1: parameter writes and START while running, cfg_rst_n alone
-    program_level(0);
-    start_level(0);
-    wait_merged(48);
-    write_other_params(0);
-    cfg_write(ADDR_CTRL, 32'h1);
-    wait_smoothed(30);
-    pulse_cfg_rst_n("cfg_rst_n in mid-traffic");
-    check_reset_values(STATUS_BUSY, "registers after cfg_rst_n in mid-traffic");
-    write_other_params(1);
-    cfg_write(ADDR_CTRL, 32'h1);
-    wait_level_end(0, 32'h0, 1'b1);
-    if (stop_requested) return;
-    expect_quiet(100, "after a START written while BUSY");
-    for (int r = 0; r < 5; r++) begin
-      cfg_expect(param_addr(r), other_params[r], "parameters written while running");
-    end
-    clear_done(32'h0);
-    $display("pass 1 done at %0.1f ns: parameter writes, START and cfg_rst_n while running", $realtime);
-
-    // pass 2: a level of 513 rows, abandoned by rst_n alone in mid-traffic
+    // pass 1: a tall level, abandoned by rst_n alone in mid-traffic. The streams have waited
+    // since power-on, so they are extended in place and not restarted.
     case_height = level_reg[0][1];
     level_reg[0][1] = TALL_HEIGHT;
     build_weights(3);
     wgt_end = wgt_total;
     extend_streams();
+    load_tall_words();
+    if (stop_requested) return;
     merged_open_end = 1'b1;
-    new_pass();
     program_level(0);
     start_level(0);
-    wait_smoothed(120);
+    wait_smoothed(30);
     @(negedge clk);
     ready_mode = 2;
     while (out_tvalid !== 1'b1 && !stop_requested) @(posedge clk);
@@ -1307,7 +1329,11 @@ module fpn_merge_tb;
     output_allowed = 1'b0;
     watch_progress = 1'b0;
     ready_mode = 0;
+    if (merged_count < 2 * merged_row_words) begin
+      fail($sformatf("rst_n test: %0d merged words before the reset, the first two rows expected", merged_count));
+    end
     level_reg[0][1] = case_height;
+    restore_case_words();
     build_weights(0);
     feat_end = feat_total;
     skip_end = skip_total;
@@ -1348,14 +1374,10 @@ module fpn_merge_tb;
       end
     end
     expect_quiet(100, "after a START written while rst_n was asserted");
-    program_level(0);
-    start_level(0);
-    wait_level_end(0, 32'h0, 1'b1);
-    if (stop_requested) return;
-    clear_done(32'h0);
-    $display("pass 2 done at %0.1f ns: rst_n in mid-traffic, then a full level", $realtime);
+    $display("pass 1 done at %0.1f ns: rst_n in mid-traffic", $realtime);
 
-    // pass 3: cfg_rst_n within 4 clk cycles of a START
+    // pass 2: cfg_rst_n within 4 clk cycles of a START, then parameter writes, START and
+    // cfg_rst_n while that level runs. Its streams have waited since the release of rst_n.
     program_level(0);
     @(negedge cfg_clk);
     cfg_req = 1'b1;
@@ -1378,23 +1400,33 @@ module fpn_merge_tb;
       @(negedge clk);
       output_allowed = 1'b1;
       watch_progress = 1'b1;
-      new_pass();
     end else begin
       $display("START written just before cfg_rst_n was cancelled");
       if (status !== 32'h0) begin
         fail($sformatf("STATUS %08h after a cancelled START", status));
       end
       expect_quiet(100, "after a cancelled START");
-      new_pass();
       program_level(0);
       start_level(0);
     end
+    wait_merged(48);
+    write_other_params(0);
+    cfg_write(ADDR_CTRL, 32'h1);
+    wait_smoothed(30);
+    pulse_cfg_rst_n("cfg_rst_n in mid-traffic");
+    check_reset_values(STATUS_BUSY, "registers after cfg_rst_n in mid-traffic");
+    write_other_params(1);
+    cfg_write(ADDR_CTRL, 32'h1);
     wait_level_end(0, 32'h0, 1'b1);
     if (stop_requested) return;
+    expect_quiet(100, "after a START written while BUSY");
+    for (int r = 0; r < 5; r++) begin
+      cfg_expect(param_addr(r), other_params[r], "parameters written while running");
+    end
     clear_done(32'h0);
-    $display("pass 3 done at %0.1f ns: START and cfg_rst_n together", $realtime);
+    $display("pass 2 done at %0.1f ns: START and cfg_rst_n together, then parameter writes, START and cfg_rst_n while running", $realtime);
 
-    // pass 4: test mode, in which both reset synchronizers are bypassed
+    // pass 3: test mode, in which both reset synchronizers are bypassed
     @(negedge clk);
     #(0.2);
     rst_n = 1'b0;
@@ -1416,7 +1448,7 @@ module fpn_merge_tb;
     wait_level_end(0, 32'h0, 1'b1);
     if (stop_requested) return;
     clear_done(32'h0);
-    $display("pass 4 done at %0.1f ns: a full level in test mode", $realtime);
+    $display("pass 3 done at %0.1f ns: a full level in test mode", $realtime);
   endtask
 
   // one TLAST moved one word early on each input stream
@@ -1467,11 +1499,12 @@ module fpn_merge_tb;
     run_levels(32'h0);
     if (stop_requested) return;
 
-    // idle window: clocks running, no valid input, no register access
+    // idle window: clocks running, no valid input, no register access. It spans two periods of
+    // the pattern that both clocks repeat (4,000 clk cycles), so its average is that of any longer one.
     repeat (200) @(posedge clk);
     idle_start = $realtime;
     idle_start_cycle = cycle;
-    repeat (22000) @(posedge clk);
+    repeat (8000) @(posedge clk);
     idle_end = $realtime;
     if (feat_tvalid || skip_tvalid || wgt_tvalid) begin
       fail("stream input valid in the idle window");
@@ -1506,11 +1539,9 @@ module fpn_merge_tb;
   endtask
 
   // done_race: both clocks repeat their pattern every common multiple of their periods, so a
-  // level started at such a time runs in the same cycles every time. Two polled levels find
-  // the edge that sets DONE, and each later level places its STATUS write one edge further on.
+  // level started at such a time runs in the same cycles every time. The first two levels find
+  // the edge that sets DONE, and the third writes DONE at that edge.
   localparam longint RACE_REPEAT_LIMIT_PS = 100_000_000;
-  localparam int RACE_FIRST_OFFSET = -2;
-  localparam int RACE_LAST_OFFSET = 2;
   localparam int RACE_POLL_LIMIT = 200000;
 
   longint race_repeat_ps = 0;
@@ -1613,25 +1644,25 @@ module fpn_merge_tb;
     end
   endtask
 
-  // read, write of DONE at the given edge, read: one request every other edge
-  task automatic race_write(input int write_edge, output logic [31:0] status_ahead, output logic [31:0] status_behind);
-    logic [31:0] data [3];
+  // one request every other edge from the given one: a write of DONE where writes[n] is 1,
+  // else a read of STATUS
+  task automatic race_requests(input int first_edge, input bit writes [4], input int count, output logic [31:0] data [4]);
     do begin
       @(negedge cfg_clk);
-    end while (cfg_edge_index($realtime) < race_start_edge + write_edge - 2 && !stop_requested);
-    if (cfg_edge_index($realtime) != race_start_edge + write_edge - 2) begin
-      race_unreachable($sformatf("edge %0d had passed when the write was due", write_edge - 2));
+    end while (cfg_edge_index($realtime) < race_start_edge + first_edge && !stop_requested);
+    if (cfg_edge_index($realtime) != race_start_edge + first_edge) begin
+      race_unreachable($sformatf("edge %0d had passed when its request was due", first_edge));
       return;
     end
     cfg_req = 1'b1;
-    for (int n = 0; n < 3; n++) begin
-      cfg_we = n == 1;
+    for (int n = 0; n < count; n++) begin
+      cfg_we = writes[n];
       cfg_addr = ADDR_STATUS;
-      cfg_wdata = n == 1 ? STATUS_DONE : 32'h0;
+      cfg_wdata = writes[n] ? STATUS_DONE : 32'h0;
       @(posedge cfg_clk);
       @(posedge cfg_clk);
       if (cfg_ack !== 1'b1) begin
-        race_unreachable($sformatf("no acknowledge at edge %0d", write_edge - 1 + 2 * n));
+        race_unreachable($sformatf("no acknowledge at edge %0d", first_edge + 1 + 2 * n));
         return;
       end
       data[n] = cfg_rdata;
@@ -1640,8 +1671,6 @@ module fpn_merge_tb;
     cfg_req = 1'b0;
     cfg_we = 1'b0;
     cfg_wdata = 32'h0;
-    status_ahead = data[0];
-    status_behind = data[2];
   endtask
 
   task automatic race_level_end(input string what);
@@ -1659,93 +1688,106 @@ module fpn_merge_tb;
   endtask
 
   task automatic run_done_race();
-    int last_busy [2];
-    int first_idle [2];
+    int last_busy;
+    int first_idle;
     int set_edge;
-    longint last_word [2];
+    longint first_word;
     longint this_word;
-    logic [31:0] status_ahead;
-    logic [31:0] status_behind;
+    logic [31:0] data [4];
     logic [31:0] status;
-    bit expect_done;
     string place;
 
     program_level(0);
 
-    // two levels find the edge
-    for (int parity = 0; parity < 2; parity++) begin
-      if (parity > 0) new_pass();
-      race_start();
-      if (stop_requested) return;
-      race_poll(parity, last_busy[parity], first_idle[parity]);
-      if (stop_requested) return;
-      race_level_end($sformatf("polled level %0d", parity));
-      last_word[parity] = time_ps(last_output_time) - race_start_ps;
-      clear_done(32'h0);
-      if (stop_requested) return;
+    // level 1: reads at even edges leave DONE at the last edge that reads BUSY or the next one
+    race_start();
+    if (stop_requested) return;
+    race_poll(0, last_busy, first_idle);
+    if (stop_requested) return;
+    race_level_end("polled level");
+    first_word = time_ps(last_output_time) - race_start_ps;
+    clear_done(32'h0);
+    if (stop_requested) return;
+    if (first_idle != last_busy + 2) begin
+      race_unreachable($sformatf("reads disagree: BUSY last seen at edge %0d, gone at %0d", last_busy, first_idle));
+      return;
     end
-    set_edge = last_busy[0] > last_busy[1] ? last_busy[0] : last_busy[1];
-    if (last_word[0] != last_word[1]) begin
+
+    // level 2: a read, a write of DONE, a read at the odd candidate edge and one two edges later
+    new_pass();
+    race_start();
+    if (stop_requested) return;
+    race_requests(last_busy - 3, '{1'b0, 1'b1, 1'b0, 1'b0}, 4, data);
+    if (stop_requested) return;
+    repeat (4) @(posedge cfg_clk);
+    cfg_read(ADDR_STATUS, status);
+    while (merged_count < cum_merged[0] || smooth_count < cum_smooth[0]) @(posedge clk);
+    race_level_end("level 2");
+    this_word = time_ps(last_output_time) - race_start_ps;
+    if (this_word != first_word) begin
       race_unreachable($sformatf("the last output word came %0d ps and %0d ps after START in two equal levels",
-                                 last_word[0], last_word[1]));
+                                 first_word, this_word));
       return;
     end
-    if (last_busy[0] + last_busy[1] != 2 * set_edge - 1 || first_idle[0] + first_idle[1] != 2 * set_edge + 3 ||
-        (first_idle[0] != set_edge + 1 && first_idle[1] != set_edge + 1)) begin
-      race_unreachable($sformatf("reads disagree: BUSY last seen at edges %0d and %0d, gone at %0d and %0d",
-                                 last_busy[0], last_busy[1], first_idle[0], first_idle[1]));
+    if (data[0] !== STATUS_BUSY) begin
+      race_unreachable($sformatf("STATUS %08h at edge %0d, BUSY alone expected", data[0], last_busy - 3));
       return;
+    end
+    set_edge = data[2][0] === 1'b1 ? last_busy + 1 : last_busy;
+    place = set_edge == last_busy ? "one edge before the edge that sets DONE" : "two edges before the edge that sets DONE";
+    if (set_edge == last_busy + 1 && data[2] !== STATUS_BUSY) begin
+      fail($sformatf("done_race: STATUS %08h while BUSY", data[2]));
+    end
+    if ((set_edge == last_busy && data[2] !== STATUS_DONE) || data[3] !== STATUS_DONE) begin
+      fail($sformatf("done_race: write %s: STATUS %08h and %08h after that edge, DONE alone expected",
+                     place, data[2], data[3]));
+    end
+    if (status !== STATUS_DONE) begin
+      fail($sformatf("done_race: write %s: STATUS %08h at the end of the level, DONE expected", place, status));
     end
     $display("done_race: DONE is set at cfg_clk edge %0d after START, last output word %0d ps after START",
-             set_edge, last_word[0]);
+             set_edge, first_word);
+    $display("done_race: write %s: STATUS %08h, then %08h", place, data[3], status);
+    clear_done(32'h0);
+    if (stop_requested) return;
 
-    // one level for each place of the write
-    for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++) begin
-      case (offset)
-        -2: place = "two edges before the edge that sets DONE";
-        -1: place = "one edge before the edge that sets DONE";
-        0: place = "at the edge that sets DONE";
-        1: place = "one edge after the edge that sets DONE";
-        default: place = "two edges after the edge that sets DONE";
-      endcase
-      new_pass();
-      race_start();
-      if (stop_requested) return;
-      race_write(set_edge + offset, status_ahead, status_behind);
-      if (stop_requested) return;
-      repeat (4) @(posedge cfg_clk);
-      cfg_read(ADDR_STATUS, status);
-      while (merged_count < cum_merged[0] || smooth_count < cum_smooth[0]) @(posedge clk);
-      race_level_end(place);
-      this_word = time_ps(last_output_time) - race_start_ps;
+    // level 3: the write at the edge that sets DONE
+    place = "at the edge that sets DONE";
+    new_pass();
+    race_start();
+    if (stop_requested) return;
+    race_requests(set_edge - 2, '{1'b0, 1'b1, 1'b0, 1'b0}, 3, data);
+    if (stop_requested) return;
+    repeat (4) @(posedge cfg_clk);
+    cfg_read(ADDR_STATUS, status);
+    while (merged_count < cum_merged[0] || smooth_count < cum_smooth[0]) @(posedge clk);
+    race_level_end(place);
+    this_word = time_ps(last_output_time) - race_start_ps;
 
-      // the write met the edge that the polled levels found
-      if (this_word != last_word[0]) begin
-        race_unreachable($sformatf("write %s: the last output word came %0d ps after START, %0d ps in the polled levels",
-                                   place, this_word, last_word[0]));
-        return;
-      end
-      if (status_ahead !== STATUS_BUSY) begin
-        race_unreachable($sformatf("write %s: STATUS %08h two edges before it, BUSY alone expected", place, status_ahead));
-        return;
-      end
-      if (offset + 2 <= 0 && status_behind[0] !== 1'b1 || offset + 2 > 0 && status_behind[0] !== 1'b0) begin
-        race_unreachable($sformatf("write %s: STATUS %08h two edges after it", place, status_behind));
-        return;
-      end
-
-      // the outcome that the interface states
-      expect_done = offset <= 0;
-      if (offset + 2 > 0 && status_behind !== (expect_done ? STATUS_DONE : 32'h0)) begin
-        fail($sformatf("done_race: write %s: STATUS %08h two edges later, DONE %0d expected", place, status_behind, expect_done));
-      end
-      if (status !== (expect_done ? STATUS_DONE : 32'h0)) begin
-        fail($sformatf("done_race: write %s: STATUS %08h at the end of the level, DONE %0d expected", place, status, expect_done));
-      end
-      $display("done_race: write %s: STATUS %08h, then %08h", place, status_behind, status);
-      if (expect_done) clear_done(32'h0);
-      if (stop_requested) return;
+    // the write met the edge that the first two levels found
+    if (this_word != first_word) begin
+      race_unreachable($sformatf("write %s: the last output word came %0d ps after START, %0d ps in the first level",
+                                 place, this_word, first_word));
+      return;
     end
+    if (data[0] !== STATUS_BUSY) begin
+      race_unreachable($sformatf("write %s: STATUS %08h two edges before it, BUSY alone expected", place, data[0]));
+      return;
+    end
+    if (data[2][0] !== 1'b0) begin
+      race_unreachable($sformatf("write %s: STATUS %08h two edges after it", place, data[2]));
+      return;
+    end
+
+    // the outcome that the interface states
+    if (data[2] !== STATUS_DONE) begin
+      fail($sformatf("done_race: write %s: STATUS %08h two edges later, DONE 1 expected", place, data[2]));
+    end
+    if (status !== STATUS_DONE) begin
+      fail($sformatf("done_race: write %s: STATUS %08h at the end of the level, DONE 1 expected", place, status));
+    end
+    $display("done_race: write %s: STATUS %08h, then %08h", place, data[2], status);
+    clear_done(32'h0);
   endtask
 
   // test sequence

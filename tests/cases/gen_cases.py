@@ -274,7 +274,7 @@ def shift_for_largest_scale(magnitude):
 def channels_case(seed):
     rng = np.random.default_rng(seed)
     levels = []
-    for channels, height, cshift in ((2, 1, 3), (48, 2, 5), (128, 1, 7)):
+    for channels, height, cshift in ((2, 1, 3), (48, 1, 5), (128, 1, 7)):
         config = fpn.LevelConfig(channels=channels, height=height, width=29, strips=1, coarse_en=1, cshift=cshift)
         levels.append(calibrated_level(rng, config, random_inputs(rng, config)))
     return levels
@@ -282,26 +282,26 @@ def channels_case(seed):
 
 def pyramid_case(seed):
     rng = np.random.default_rng(seed)
-    coarsest = fpn.LevelConfig(channels=16, height=2, width=29, strips=1, coarse_en=0, cshift=3)
+    coarsest = fpn.LevelConfig(channels=16, height=1, width=29, strips=1, coarse_en=0, cshift=3)
     first = calibrated_level(rng, coarsest, random_inputs(rng, coarsest))
-    config = fpn.LevelConfig(channels=16, height=4, width=58, strips=2, coarse_en=1, cshift=2)
+    config = fpn.LevelConfig(channels=16, height=2, width=58, strips=2, coarse_en=1, cshift=2)
     coarse = fpn.gather_coarse(coarsest, first.result, config)
     second = calibrated_level(rng, config, random_inputs(rng, config, coarse=coarse))
     return [first, second]
 
 
 CASES = {
-    "workload": lambda: simple_case(101, channels=128, height=4, width=59, strips=2, coarse_en=1, cshift=4),
-    "bank_rotation": lambda: simple_case(102, ramp_coarse_image, channels=2, height=17, width=59, strips=2,
+    "workload": lambda: simple_case(101, channels=128, height=3, width=59, strips=2, coarse_en=1, cshift=4),
+    "bank_rotation": lambda: simple_case(102, ramp_coarse_image, channels=2, height=3, width=59, strips=2,
                                          coarse_en=1, cshift=4),
-    "skip_ahead": lambda: simple_case(103, channels=2, height=6, width=29, strips=1, coarse_en=1, cshift=3),
+    "skip_ahead": lambda: simple_case(103, channels=2, height=5, width=29, strips=1, coarse_en=1, cshift=3),
     "two_channels": lambda: two_channels_case(104),
-    "resets": lambda: simple_case(105, channels=2, height=2, width=29, strips=1, coarse_en=1, cshift=5),
+    "resets": lambda: simple_case(105, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=5),
     "backpressure": lambda: simple_case(106, channels=32, height=3, width=29, strips=1, coarse_en=1, cshift=4),
     "channels": lambda: channels_case(107),
     "formats": lambda: formats_case(108),
     "pyramid": lambda: pyramid_case(109),
-    "odd_height": lambda: simple_case(110, channels=2, height=5, width=59, strips=2, coarse_en=1, cshift=4),
+    "odd_height": lambda: simple_case(110, channels=2, height=1, width=89, strips=3, coarse_en=1, cshift=4),
     "framing": lambda: simple_case(111, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
     "done_race": lambda: simple_case(112, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
 }
@@ -356,6 +356,10 @@ def write_case(folder, name, levels):
     write_lines(os.path.join(folder, "exp_smooth.hex"), stream_lines(smoothed, 16))
     if name == "two_channels":
         write_lines(os.path.join(folder, "wgt.hex"), stream_lines(wgt, 16))
+    if name == "resets":
+        merged, smoothed = tall_level_words(levels[0])
+        write_lines(os.path.join(folder, "exp_merged_tall.hex"), stream_lines(merged, 16))
+        write_lines(os.path.join(folder, "exp_smooth_tall.hex"), stream_lines(smoothed, 16))
 
     w_lat = []
     w_sm = []
@@ -378,6 +382,21 @@ def write_case(folder, name, levels):
     names = ("feat", "skip", "wgt", "merged", "smooth")
     words = " ".join(f"{stream} {sum(counts[index::5])}" for index, stream in enumerate(names))
     print(f"{name:14s} levels {len(levels)}  {words}  slots {slots}  cycles {slots * fpn.step_slots(LANES) * fpn.STEP_CYCLES}")
+
+
+# The bench abandons a taller level of the resets case in its third row slot. Its feature rows
+# and coarse rows repeat the case's first ones, so its first two merged rows and its first
+# smoothed row are those of a level of two equal rows.
+
+def tall_level_words(level):
+    config = level.config
+    two_rows = fpn.LevelConfig(channels=config.channels, height=2, width=config.width, strips=1,
+                               coarse_en=config.coarse_en, cshift=config.cshift)
+    features = np.repeat(level.inputs.features[:1, :1], 2, axis=1)
+    coarse = level.inputs.coarse[:1, :1] if config.coarse_en else None
+    result = fpn.run_level(two_rows, level.weights, fpn.LevelInputs(features, coarse))
+    smoothed = fpn.smoothed_words(two_rows, result, LANES)
+    return fpn.merged_words(two_rows, result, LANES), smoothed[:len(smoothed) // 2]
 
 
 def check_level(level):

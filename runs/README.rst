@@ -27,7 +27,8 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 13   GDS, memory clocks, chains      +35.7 ps         0         +16.6 ps   +4.8 ps        127       0           15,745    ``closure.rst``
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
-Runs 3, 7, 8, 9, 10, 12 and 13 went through the whole sign-off (``signoff.rst``). Run 7 is the first
+Runs 3, 7, 8, 9, 10, 12 and 13 went through the whole sign-off (``signoff.rst``). Release 1.0.1
+changes the bench alone and rebuilt run 13 exactly (``gatesim_timeout.rst``). Run 7 is the first
 on the RTL that copies the high-fanout registers of both fixed-latency paths (49,912
 synthesized cells against 46,917), so its outline is larger.
 

@@ -1,10 +1,10 @@
 name,figure,value
-fpn_merge,bench_idle_end_ns,314440
-fpn_merge,bench_idle_start_ns,294882
+fpn_merge,bench_idle_end_ns,243122
+fpn_merge,bench_idle_start_ns,236010
 fpn_merge,bench_lanes,4
-fpn_merge,bench_load_end_ns,235826
+fpn_merge,bench_load_end_ns,177100
 fpn_merge,bench_load_start_ns,61504
-fpn_merge,bench_pixel_cycles,1096
+fpn_merge,bench_pixel_cycles,1095
 fpn_merge,cell_area_um2,9808.67
 fpn_merge,core_area_um2,26220
 fpn_merge,die_area_um2,26943.7
@@ -13,8 +13,8 @@ fpn_merge,exceptions,12
 fpn_merge,hold_slack_ns,0.009521
 fpn_merge,max_delays_ns,4.889
 fpn_merge,period_ns,0.889
-fpn_merge,pixel_cycles_at_4_lanes,1096
-fpn_merge,power_mw,100.27
+fpn_merge,pixel_cycles_at_4_lanes,1095
+fpn_merge,power_mw,100.224
 fpn_merge,setup_slack_ns,0.042355
 fpn_merge,synth_cells,49902
 fpn_merge,timed_endpoints,52723

@@ -267,3 +267,13 @@ passed. The draws may overlap, so part of the die was not checked by any of them
 
 The crossing list names the six launch register groups (``crossings.rst``); ``crossings``
 passed with it on this layout.
+
+Release 1.0.1 (bench shortened, layout of run 13)
+-------------------------------------------------
+
+The whole sign-off of commit ``a064d0e`` from a clean clone in an empty build folder, with
+``--record -j 12``, gave ``SIGNOFF PASS fpn_merge: 27 passed``, with every layout figure of
+run 13 and ``gatesim`` 24 of 24 in 1,653 s. ``gatesim_timeout.rst`` has the failure that
+led to it, the cause and the run times before and after; ``runs/signoff.csv`` holds its
+figures.
+

@@ -61,3 +61,28 @@ S5    medium    Column -1 of strip 0 shares an output word with column 0,    Eve
 ====  ========  ===========================================================  ==================================================  ===============================
 
 Checked and found to close: 5,852 um2 of macros and a core of about 193 x 121 um at 53%; 198 pins on the west edge, 172 on the south and 68 on the east; 33,024 cycles a row slot and 1,100.8 cycles a smoothed pixel at 128 channels; 6,288 weight words a row slot, 19% of the weight stream's capacity. Static IR drop was not assessed in review, because the technology LEF has no layer resistances; the sign-off run measures it.
+
+Review of ECO 1
+---------------
+
+The saturation flags of release 1.1 were reviewed in the same way, against the requirements, the plan and the released design, across ordinary operation, resets, mode changes and the budgets.
+
+====  ========  ===========================================================  ==================================================  ===================================
+#     severity  failing case                                                 fix                                                 covered by
+====  ========  ===========================================================  ==================================================  ===================================
+E1    high      The ``clk`` flags were cleared at the parameter copy of      The flags are cleared by ``level_start``, at an     run ``formats`` with
+                the launch, which comes while the requantizers' root clock   edge where the root gate is open, as the framing    ``+flags=sequence`` (a clipping
+                gates are still closed after the previous level, so the      flags are.                                          level then a clean one, for each
+                clear was lost and a clean level after a clipping one                                                            array); fault
+                reported a clamp.                                                                                                ``eco1_e1_clear_at_launch``
+E2    medium    DONE stays set across a START. With the flags read as 0      The flags are loaded only in the cycle that sets    STATUS read in every ``cfg_clk``
+                from the START's acknowledge, STATUS showed DONE = 1 beside  DONE and hold until the next DONE or                cycle from START to DONE and a
+                flags of no level, and a START ignored under ``rst_n``       ``cfg_rst_n``.                                      START under ``rst_n`` (same run);
+                erased the previous level's flags.                                                                               fault ``eco1_e2_flags_from_start``
+E3    medium    With a reset on the ``clk`` flags, ``rst_n`` in the last     The ``clk`` flags take no reset. Their only clear   ``rst_n`` across the end of a
+                ``cfg_clk`` cycles of a level, after ``running`` fell and    is ``level_start``.                                 clipping level at three phases
+                before DONE was set, cleared the flags under a DONE that                                                         (same run); fault
+                was then set.                                                                                                    ``eco1_e3_clk_flag_reset``
+====  ========  ===========================================================  ==================================================  ===================================
+
+Checked and found to hold: ``running`` falls at least 190 ``clk`` cycles after the last requantization, so the copy at DONE is safe; ``in_image`` gates every output byte of both units, column -1 of strip 0, surplus strips and the unused 2-lane columns included; merge stage 7 is 675 ps with 170 ps of slack, and the largest register fanout in the touched stages is 17 of 24.

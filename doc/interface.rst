@@ -6,41 +6,41 @@ fpn_merge has four AXI4-Stream ports on ``clk``, a register port on ``cfg_clk``,
 Ports
 -----
 
-======================  =====  ======  ==========  ==========================================
-port                    dir    width   clock       function
-======================  =====  ======  ==========  ==========================================
-``clk``                 in     1                   core clock, 889 ps
-``rst_n``               in     1       async       core reset, active low
-``cfg_clk``             in     1                   register port clock, 4.0 ns
-``cfg_rst_n``           in     1       async       register port reset, active low
-``feat_tdata``          in     128     ``clk``     feature row words
+======================  =====  ======  ============  ==========================================
+port                    dir    width   clock         function
+======================  =====  ======  ============  ==========================================
+``clk``                 in     1                     core clock, 889 ps
+``rst_n``               in     1       async         core reset, active low
+``cfg_clk``             in     1                     register port clock, 4.0 ns
+``cfg_rst_n``           in     1       async         register port reset, active low
+``feat_tdata``          in     128     ``clk``       feature row words
 ``feat_tvalid``         in     1       ``clk``
 ``feat_tready``         out    1       ``clk``
-``feat_tlast``          in     1       ``clk``     last word of a feature row
-``skip_tdata``          in     64      ``clk``     coarse merged row words
+``feat_tlast``          in     1       ``clk``       last word of a feature row
+``skip_tdata``          in     64      ``clk``       coarse merged row words
 ``skip_tvalid``         in     1       ``clk``
 ``skip_tready``         out    1       ``clk``
-``skip_tlast``          in     1       ``clk``     last word of a coarse row
-``wgt_tdata``           in     64      ``clk``     weight words
+``skip_tlast``          in     1       ``clk``       last word of a coarse row
+``wgt_tdata``           in     64      ``clk``       weight words
 ``wgt_tvalid``          in     1       ``clk``
 ``wgt_tready``          out    1       ``clk``
-``wgt_tlast``           in     1       ``clk``     last word of a row slot
-``out_tdata``           out    64      ``clk``     merged and smoothed words
+``wgt_tlast``           in     1       ``clk``       last word of a row slot
+``out_tdata``           out    64      ``clk``       merged and smoothed words
 ``out_tvalid``          out    1       ``clk``
 ``out_tready``          in     1       ``clk``
-``out_tlast``           out    1       ``clk``     last word of a row
-``out_tdest``           out    1       ``clk``     0 merged word, 1 smoothed word
-``cfg_req``             in     1       ``cfg_clk`` request
-``cfg_we``              in     1       ``cfg_clk`` 1 write, 0 read
-``cfg_addr``            in     8       ``cfg_clk`` byte address
-``cfg_wdata``           in     32      ``cfg_clk`` write data
-``cfg_ack``             out    1       ``cfg_clk`` acknowledge, one cycle
-``cfg_rdata``           out    32      ``cfg_clk`` read data, valid with ``cfg_ack``
-``test_mode``           in     1       static      0 in functional mode
-``scan_en``             in     1                   scan shift enable
-``scan_in``             in     12                  scan chain inputs
-``scan_out``            out    12                  scan chain outputs
-======================  =====  ======  ==========  ==========================================
+``out_tlast``           out    1       ``clk``       last word of a row
+``out_tdest``           out    1       ``clk``       0 merged word, 1 smoothed word
+``cfg_req``             in     1       ``cfg_clk``   request
+``cfg_we``              in     1       ``cfg_clk``   1 write, 0 read
+``cfg_addr``            in     8       ``cfg_clk``   byte address
+``cfg_wdata``           in     32      ``cfg_clk``   write data
+``cfg_ack``             out    1       ``cfg_clk``   acknowledge, one cycle
+``cfg_rdata``           out    32      ``cfg_clk``   read data, valid with ``cfg_ack``
+``test_mode``           in     1       static        0 in functional mode
+``scan_en``             in     1                     scan shift enable
+``scan_in``             in     12                    scan chain inputs
+``scan_out``            out    12                    scan chain outputs
+======================  =====  ======  ============  ==========================================
 
 Between levels each input stream may take up to three words of the next level, which wait in its input buffer for the next start; a reset of ``clk`` discards them. Every stream follows AXI4-Stream: a word is transferred at a rising edge of ``clk`` at which both TVALID and TREADY are 1. The engine never makes its TREADY depend on TVALID in the same cycle, and once it raises ``out_tvalid`` it holds the word until it is taken. The receiver of the output stream may hold ``out_tready`` low for any time.
 
@@ -130,20 +130,22 @@ Register port
 
 A request is taken at the first rising edge of ``cfg_clk`` at which ``cfg_req`` is 1 and ``cfg_ack`` is 0. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are sampled at that edge. ``cfg_ack`` is then 1 for exactly one cycle, and ``cfg_rdata`` holds the read data during that cycle (0 after a write). A master that keeps ``cfg_req`` at 1 through the acknowledge cycle makes a new request, taken at the next edge. Addresses that are not listed read as 0 and ignore writes.
 
-==========  =====  ======  =====================================================================================
-address     name   reset   fields
-==========  =====  ======  =====================================================================================
-0x00        CTRL   0       W: bit 0 START; reads 0
-0x04        STATUS 0       R: bit 0 BUSY, bit 1 DONE, bit 2 FEAT_ERR, bit 3 SKIP_ERR, bit 4 WGT_ERR; W: 1 to bit 1 clears DONE
-0x08        CHANNELS 128   R/W: bits 7:0, even, 2 to 128
-0x0C        HEIGHT  1      R/W: bits 11:0, 1 to 4095
-0x10        WIDTH   1      R/W: bits 11:0, 1 to 4095
-0x14        STRIPS  1      R/W: bits 7:0, 1 to 255
-0x18        COARSE  0      R/W: bit 0 COARSE_EN, bits 12:8 CSHIFT
-0x1C        INFO    LANES  R: bits 3:0 LANES
-==========  =====  ======  =====================================================================================
+==========  ==========  ======  ==============================================================================================================================
+address     name        reset   fields
+==========  ==========  ======  ==============================================================================================================================
+0x00        CTRL        0       W: bit 0 START; reads 0
+0x04        STATUS      0       R: bit 0 BUSY, bit 1 DONE, bit 2 FEAT_ERR, bit 3 SKIP_ERR, bit 4 WGT_ERR, bit 5 MERGE_SAT, bit 6 SMOOTH_SAT; W: 1 to bit 1 clears DONE
+0x08        CHANNELS    128     R/W: bits 7:0, even, 2 to 128
+0x0C        HEIGHT      1       R/W: bits 11:0, 1 to 4095
+0x10        WIDTH       1       R/W: bits 11:0, 1 to 4095
+0x14        STRIPS      1       R/W: bits 7:0, 1 to 255
+0x18        COARSE      0       R/W: bit 0 COARSE_EN, bits 12:8 CSHIFT
+0x1C        INFO        LANES   R: bits 3:0 LANES
+==========  ==========  ======  ==============================================================================================================================
 
-Writing 1 to START while BUSY is 0 launches a level with the values of CHANNELS, HEIGHT, WIDTH, STRIPS and COARSE at that write; BUSY reads 1 from the acknowledge on. A START while BUSY is 1 is ignored. Parameter writes are always taken and take effect at the next start. BUSY falls once the last output word of the level has been taken, and DONE is set at the same time and stays set until it is cleared or ``cfg_rst_n`` is asserted. A write of 1 to STATUS bit 1 that meets the setting of DONE in the same cycle leaves DONE set. FEAT_ERR, SKIP_ERR and WGT_ERR are set when a TLAST does not fall on the last word of a row or row slot, or falls inside one, and are cleared by the next start. Values outside the listed ranges (CHANNELS odd, 0 or above 128, HEIGHT or WIDTH of 0, STRIPS of 0) are not supported, and the engine's behaviour with them is not defined. Any STRIPS from 1 to 255 is legal, including values that do not match WIDTH.
+Writing 1 to START while BUSY is 0 launches a level with the values of CHANNELS, HEIGHT, WIDTH, STRIPS and COARSE at that write; BUSY reads 1 from the acknowledge on. A START while BUSY is 1 is ignored. Parameter writes are always taken and take effect at the next start. BUSY falls once the last output word of the level has been taken, and DONE is set at the same time and stays set until it is cleared or ``cfg_rst_n`` is asserted. A write of 1 to STATUS bit 1 that meets the setting of DONE in the same cycle leaves DONE set. FEAT_ERR, SKIP_ERR and WGT_ERR are set when a TLAST does not fall on the last word of a row or row slot, or falls inside one, and are cleared by the next start. MERGE_SAT and SMOOTH_SAT give the outcome of the last level that set DONE. MERGE_SAT is 1 when ``sat8`` clamped a merged value at a position inside the image, that is when ``(x * m + r) >>> s`` lay outside -128 to 127, and SMOOTH_SAT is 1 when it clamped a smoothed value inside the image. Positions outside the image never set a flag, whatever their requantizer computed: columns below 0 or not below ``WIDTH`` (global column -1 of strip 0 among them), the columns of surplus strips, and at 2 lanes the unused columns 31 and 32 of a smoothed row. Both flags are loaded in the ``cfg_clk`` cycle that sets DONE and hold their values until a later level sets DONE or ``cfg_rst_n`` is asserted, which returns them to 0. They are not cleared by a START or by a write to STATUS, and writes to bits 5 and 6 are ignored. Release 1.0 reads both bits as 0.
+
+Values outside the listed ranges (CHANNELS odd, 0 or above 128, HEIGHT or WIDTH of 0, STRIPS of 0) are not supported, and the engine's behaviour with them is not defined. Any STRIPS from 1 to 255 is legal, including values that do not match WIDTH.
 
 Resets
 ------
@@ -163,6 +165,12 @@ case                                           outcome
 START while BUSY                               ignored
 parameter write while a level runs             stored; the running level keeps the values of its start
 write to STATUS bit 1 as DONE is set           DONE stays set
+STATUS read in the cycle that sets DONE        the read returns the values from before that edge: BUSY 1, DONE, MERGE_SAT and SMOOTH_SAT as the last level left them
+START while DONE is set                        the level runs; DONE and both flags keep the previous level's values until this level sets DONE
+START while ``rst_n`` is asserted              ignored; DONE and both flags are unchanged
+``rst_n`` alone in mid-level                   the level is abandoned and does not set DONE, so DONE and both flags are unchanged
+``rst_n`` alone across the end of a level      asserted in the last ``cfg_clk`` cycle before the edge that sets DONE, or later, DONE is set with this level's flags; asserted earlier, DONE and both flags are unchanged
+``cfg_rst_n`` alone in mid-level               the flags read 0 until the level ends, and DONE is then set with the whole level's flags
 skip rows far ahead of the merge               a coarse row is held until its buffer half is free
 feature row ahead of the lateral pass          held until the lateral pass of the row before has ended
 output receiver stalls                         issue stops at a step slot boundary; no word is lost or reordered

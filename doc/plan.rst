@@ -8,21 +8,21 @@ The ports, the register map, the stream formats and the arithmetic are defined i
 Units
 -----
 
-=================  ==========================================================================  ==========================
-unit (instance)    function                                                                    storage
-=================  ==========================================================================  ==========================
-``feat_ingress``   feature input registers and skid buffer, writes the lateral input buffer      ``u_lat_in`` 256x128
-``skip_ingress``   coarse row input registers and skid buffer, fills a free half of ``u_skip``   ``u_skip`` 256x64
-``wgt_ingress``    weight input registers, parses the stream by position                      flops
-``wgt_regs``       lateral and smoothing weight, bias, scale and shift registers                flops
-``lat_array``      4 lanes x 2 input channels of INT8 MACs, partial-sum read-modify-write       ``u_lat_psum0/1`` 64x64 1R1W
-``merge_unit``     upsample, coarse scale and shift, add, requantize, bank write                ``u_mbank0..3`` 256x64
-``smooth_array``   circular window, 4 lanes x 9 taps of INT8 MACs, adder trees, read-modify-write ``u_smooth_psum0/1`` 64x64 1R1W
+=================  ===============================================================================  ==================================
+unit (instance)    function                                                                         storage
+=================  ===============================================================================  ==================================
+``feat_ingress``   feature input registers and skid buffer, writes the lateral input buffer         ``u_lat_in`` 256x128
+``skip_ingress``   coarse row input registers and skid buffer, fills a free half of ``u_skip``      ``u_skip`` 256x64
+``wgt_ingress``    weight input registers, parses the stream by position                            flops
+``wgt_regs``       lateral and smoothing weight, bias, scale and shift registers                    flops
+``lat_array``      4 lanes x 2 input channels of INT8 MACs, partial-sum read-modify-write           ``u_lat_psum0/1`` 64x64 1R1W
+``merge_unit``     upsample, coarse scale and shift, add, requantize, bank write                    ``u_mbank0..3`` 256x64
+``smooth_array``   circular window, 4 lanes x 9 taps of INT8 MACs, adder trees, read-modify-write   ``u_smooth_psum0/1`` 64x64 1R1W
 ``out_requant``    requantizes finished smoothing sums, packs output words
 ``out_egress``     32-word output FIFO with reservation, TDEST, TLAST, output register
 ``sequencer``      slot and step counters, bank rotation, interlocks, root clock gate enables
 ``cfg_regs``       register file on ``cfg_clk``, start and status handshakes
-=================  ==========================================================================  ==========================
+=================  ===============================================================================  ==================================
 
 The SRAMs, the clock gates and the synchronizers stand behind the wrappers ``sram_256x128``, ``sram_256x64``, ``regfile_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The kit's 64x64 register file has read and write ports of its own (``rclk``, ``raddr_in``, ``ren_in`` and ``wclk``, ``waddr_in``, ``wen_in``, ``wmask_in``); its shipped model has the ports of a single-port RAM, so the project keeps a behavioural model with the macro's pins in ``models/fakeregfile_64x64.v``.
 
@@ -98,12 +98,12 @@ A level ends when its last slot has been issued, the pipelines are empty and the
 Fixed-latency paths
 -------------------
 
-=============  ===================================  ===============================  ========
+=============  ===================================  ===============================  =========
 path           from                                 to                               bound
-=============  ===================================  ===============================  ========
+=============  ===================================  ===============================  =========
 smoothing      merged-bank read address register    smoothing partial-sum write      8 cycles
 merge          lateral partial-sum read address     merged-bank write                11 cycles
-=============  ===================================  ===============================  ========
+=============  ===================================  ===============================  =========
 
 The RTL takes 6 cycles on the smoothing path: bank access and window load, tap select and products, adder tree (with the partial-sum read issued), accumulate, and the register-file write at the sixth edge. The partial-sum write address is the read address register delayed by exactly five registers, so the write of pixel ``p`` always follows its window read by the same count. The merge path takes 8 cycles for the last pixel of a bank word and 9 for the first: partial-sum and skip access, capture, coarse term (coarse byte times its scale, shifted), lateral plus coarse sum, two byte-wise halves of the 48-bit product, rounding add, and shift, saturation and packing into the bank word, which is written at the next edge. The last merged word of a row leaves the merge's write register 23 cycles before the start pulse of the smoothing pass that reads it. Every stage of both paths except the SRAM access uses at least 60% of the period after routing (533 ps at SS), and no register on them drives more than 24 loads after placement. A stage's use is its longest register-to-register path at SS over all registers of the stage, the delayed addresses and valids among them. Stages are counted from the read address register by register depth. A stage that ends at an SRAM's pins, or whose registers capture an SRAM's read data, holds the SRAM's setup or clock-to-output and counts as the SRAM access; it is reported and not judged. The stage that loads the read address register lies before the path and is reported only. The window bytes and the pipeline valid reach all 36 multipliers and thousands of flops, so they are copied in the RTL, one copy for each lane, in a stage that also does logic; the copies are scan flops and are kept through synthesis so that equivalence proves them. There is no global pipeline enable: each stage's registers take that stage's own valid.
 
@@ -123,12 +123,20 @@ The clocks are asynchronous. ``rst_n`` and ``cfg_rst_n`` are asynchronous active
 
 A start crosses from ``cfg_clk`` to ``clk`` as a four-phase handshake on one synchronized request, with the run parameters held stable in launch registers from the START write until the engine has copied them. The engine returns one busy level through a synchronizer; STATUS.BUSY is the OR of the pending request and that level, so it has no gap between the two. The error flags cross as single sticky bits.
 
-==========  ====================  =================================  ==========================================
-mode        SDC                   clocks                             case analysis
-==========  ====================  =================================  ==========================================
-``func``    constraints/func.sdc  ``clk`` 889 ps, ``cfg_clk`` 4 ns   ``test_mode`` = 0, ``scan_en`` = 0
-``shift``   constraints/shift.sdc both 10 ns                         ``test_mode`` = 1, ``scan_en`` = 1
-==========  ====================  =================================  ==========================================
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+From release 1.1, STATUS.MERGE_SAT and STATUS.SMOOTH_SAT report whether a level clamped a value inside the image (``doc/interface.rst``). Each requantizer lane already forms ``above`` and ``below`` for ``sat8``, and the merge unit and the output requantizer each keep one sticky flag in ``clk`` (``u_merge.saturated`` and ``u_out_rq.saturated``). A flag is set by ``valid & in_image & (above | below)`` of any of its lanes, so positions that ``in_image`` forces to 0 never set it. It is cleared by ``level_start``. That edge passes the unit's root clock gate, which the sequencer opened with the start, whereas the parameter copy at launch comes while the gates are still closed after the previous level, so a clear there would be lost. The ``clk`` flags take no reset. A reset of ``clk`` in the last ``cfg_clk`` cycles of a level, after ``running`` has fallen and before DONE is set, would otherwise clear them under a DONE that is still set.
+
+The flags cross into ``cfg_clk`` as part of the done handshake. ``u_cfg.merge_sat`` and ``u_cfg.smooth_sat`` copy them in the cycle that sets DONE, and only then, so DONE and the flags always belong to one level. At that edge the ``clk`` flags have been stable since before ``running`` fell, at least 190 ``clk`` cycles after the last requantization, so the copy is a qualified crossing, listed with its registers in ``signoff/fpn_merge_eco1.toml``, and needs no synchronizer of its own. The ``cfg_clk`` copies are cleared by ``cfg_rst_n`` alone.
+
+
+==========  =====================  =================================  ==========================================
+mode        SDC                    clocks                             case analysis
+==========  =====================  =================================  ==========================================
+``func``    constraints/func.sdc   ``clk`` 889 ps, ``cfg_clk`` 4 ns   ``test_mode`` = 0, ``scan_en`` = 0
+``shift``   constraints/shift.sdc  both 10 ns                         ``test_mode`` = 1, ``scan_en`` = 1
+==========  =====================  =================================  ==========================================
 
 Full scan uses 12 chains (``scan_in[11:0]``, ``scan_out[11:0]``), declared in the RTL with the outputs tied low and stitched after global placement along bands of the core. A chain does not change clock domain without a lockup latch, and no chain ends on a synchronizer's first stage. Once the clock tree is built, each run of 32 neighbouring flops of a chain is put in order of falling clock arrival, so that a shift link within the run never captures later than it launches, and only the link from one run into the next may need hold repair. The order after the tree is written to ``scan_chains_cts.txt``.
 
@@ -192,3 +200,18 @@ Timing corners and Vt
 ---------------------
 
 Setup is met at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty; hold is met at SS and FF with 8 ps. The SRAM views are typical-only and are derated by 10%. Synthesis maps to LVT; SLVT is at most 25% of the cells and is used only on paths that need it; RVT serves leakage recovery and hold buffers. Idle power, with clocks running and no valid input, is at most 15% of full-load standard-cell power at TT, 0.7 V, 25 C.
+
+Changes after release 1.0
+-------------------------
+
+Release 1.0 is the block as signed off on run 13, and its RTL stays as it was released, so that ``make`` rebuilds its database exactly. A later change is made as an ECO: its RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy, the patched copy is synthesized for the equivalence proof, and a script makes the change on the routed database of release 1.0. Each ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own goals.
+
+=======  ==================================================================================  ======================================
+release  change                                                                              made by
+=======  ==================================================================================  ======================================
+1.0.1    testbench runs shortened for the gate-level time-out; design and layout unchanged   testbench only
+1.1      STATUS bits 5 and 6, MERGE_SAT and SMOOTH_SAT (ECO 1)                               ``eco/eco1_rtl.patch``, ``flow/eco1.tcl``
+=======  ==================================================================================  ======================================
+
+ECO 1 adds four flops and the gates that set them. No cell of release 1.0 moves, and the pins, their order and the outline stay. The new ``clk`` flags are clocked from leaf nets of their units' root gates, the ``cfg_clk`` copies from a leaf net at ``u_cfg``, and all four are scan flops stitched into the existing chains. The fixed-latency paths are unchanged apart from the extra loads of the requantizer saturation logic, and keep their fanout and stage rules.
+

@@ -29,9 +29,18 @@ def requantize(value, scale, shift):
 
 
 def requantize_array(values, scales, shifts):
+    return sat8(shifted_array(values, scales, shifts))
+
+
+def shifted_array(values, scales, shifts):
     s = np.asarray(shifts, dtype=np.int64) & 31
     rounding = np.where(s > 0, np.left_shift(1, np.maximum(s - 1, 0)), 0)
-    return sat8((values * np.asarray(scales, dtype=np.int64) + rounding) >> s)
+    return (values * np.asarray(scales, dtype=np.int64) + rounding) >> s
+
+
+def clamped(values, scales, shifts):
+    shifted = shifted_array(values, scales, shifts)
+    return (shifted < -128) | (shifted > 127)
 
 
 def coarse_term(value, cscale, cshift):
@@ -101,6 +110,8 @@ class LevelInputs:
 class LevelResult:
     merged: np.ndarray
     smoothed: np.ndarray
+    merge_saturated: bool = False
+    smooth_saturated: bool = False
 
 
 def strip_columns(strip):
@@ -143,6 +154,13 @@ def merge_strip(config, weights, features, coarse, strip):
     return merged
 
 
+# MERGE_SAT: a clamp at a position inside the image
+def merge_clamped(config, weights, features, coarse, strip):
+    sums = merge_sums(config, weights, features, coarse)
+    flags = clamped(sums, weights.scale_lat, weights.shift_lat)
+    return bool(np.any(flags[:, inside(strip_columns(strip), config.width)]))
+
+
 # smoothing
 
 def smoothing_sums(weights, merged):
@@ -164,15 +182,30 @@ def smooth_strip(config, weights, merged, strip):
     return smoothed
 
 
+# SMOOTH_SAT: the same for the smoothed values
+def smooth_clamped(config, weights, merged, strip):
+    sums = smoothing_sums(weights, merged)[:, 1:1 + SMOOTHED_COLUMNS]
+    flags = clamped(sums, weights.scale_sm, weights.shift_sm)
+    return bool(np.any(flags[:, inside(smoothed_columns(strip), config.width)]))
+
+
 def run_level(config, weights, inputs):
     merged = []
     smoothed = []
+    merge_saturated = False
+    smooth_saturated = False
     for strip in range(config.strips):
         coarse = inputs.coarse[strip] if config.coarse_en else None
         strip_merged = merge_strip(config, weights, inputs.features[strip], coarse, strip)
         merged.append(strip_merged)
         smoothed.append(smooth_strip(config, weights, strip_merged, strip))
-    return LevelResult(np.array(merged), np.array(smoothed))
+        merge_saturated |= merge_clamped(config, weights, inputs.features[strip], coarse, strip)
+        smooth_saturated |= smooth_clamped(config, weights, strip_merged, strip)
+    return LevelResult(np.array(merged), np.array(smoothed), merge_saturated, smooth_saturated)
+
+
+def status_flags(result):
+    return int(result.merge_saturated) << 5 | int(result.smooth_saturated) << 6
 
 
 def gather_coarse(coarse_config, coarse_result, config):

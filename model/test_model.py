@@ -229,11 +229,85 @@ class BruteForce(unittest.TestCase):
         with self.assertRaises(AssertionError):
             self.check_smoothed(smoothed, self.smoothed_pixels())
 
+    def test_merge_flag(self):
+        config = self.config
+        weights = self.weights
+        clamped = False
+        for y in range(config.height):
+            for x in range(config.width):
+                for o in range(64):
+                    lateral = int(weights.bias_lat[o])
+                    for i in range(config.channels):
+                        lateral += int(weights.w_lat[o, i]) * int(self.image[y, x, i])
+                    coarse = int(self.coarse_image[y // 2, x // 2, o])
+                    term = scalar_wrap32((coarse * int(weights.cscale[o])) << config.cshift)
+                    total = scalar_wrap32(scalar_wrap32(lateral) + term)
+                    shift = int(weights.shift_lat[o]) & 31
+                    rounding = 1 << (shift - 1) if shift else 0
+                    value = (total * int(weights.scale_lat[o]) + rounding) >> shift
+                    clamped |= not -128 <= value <= 127
+        self.assertTrue(clamped)
+        self.assertEqual(self.result.merge_saturated, clamped)
+
     def test_outside_columns_zero(self):
         self.assertTrue(np.all(self.result.merged[0, :, :2] == 0))
         self.assertTrue(np.all(self.result.merged[1, :, 7:] == 0))
         self.assertTrue(np.all(self.result.smoothed[0, :, 0] == 0))
         self.assertTrue(np.all(self.result.smoothed[1, :, 6:] == 0))
+
+
+class Flags(unittest.TestCase):
+
+    # one channel with one weight, so that each output is a chosen input pixel
+    def setUp(self):
+        self.config = fpn.LevelConfig(channels=2, height=2, width=20, strips=1, coarse_en=0, cshift=0)
+        self.weights = fpn.LevelWeights(
+            w_lat=np.zeros((64, 128), dtype=np.int64),
+            bias_lat=np.zeros(64, dtype=np.int64),
+            scale_lat=np.ones(64, dtype=np.int64),
+            cscale=np.zeros(64, dtype=np.int64),
+            shift_lat=np.zeros(64, dtype=np.int64),
+            w_sm=np.zeros((64, 64, 3, 3), dtype=np.int64),
+            bias_sm=np.zeros(64, dtype=np.int64),
+            scale_sm=np.ones(64, dtype=np.int64),
+            shift_sm=np.zeros(64, dtype=np.int64),
+        )
+        self.weights.w_lat[3, 0] = 127
+        self.features = np.zeros((1, 2, 32, 16), dtype=np.int64)
+
+    def run_level(self):
+        return fpn.run_level(self.config, self.weights, fpn.LevelInputs(self.features, None))
+
+    def test_clean_level(self):
+        self.features[0, 1, 10, 0] = 1
+        result = self.run_level()
+        self.assertEqual((result.merge_saturated, result.smooth_saturated), (False, False))
+        self.assertEqual(fpn.status_flags(result), 0)
+
+    def test_merge_clamp_inside(self):
+        self.features[0, 1, 10, 0] = 2
+        result = self.run_level()
+        self.assertEqual((result.merge_saturated, result.smooth_saturated), (True, False))
+        self.assertEqual(fpn.status_flags(result), 0x20)
+
+    def test_merge_clamp_outside(self):
+        # local column 1 is global column -1, local 22 is global 20 = WIDTH
+        self.features[0, 0, 1, 0] = 100
+        self.features[0, 1, 22, 0] = -100
+        result = self.run_level()
+        self.assertFalse(result.merge_saturated)
+
+    def test_smooth_clamp_outside_only(self):
+        # the last column inside feeds the first column outside through the dx = -1 tap alone
+        self.features[0, 0, 21, 0] = 1
+        self.weights.w_sm[5, 3, 1, 0] = 127
+        self.weights.w_lat[3, 0] = 127
+        result = self.run_level()
+        self.assertEqual(int(result.merged[0, 0, 21, 3]), 127)
+        self.assertEqual((result.merge_saturated, result.smooth_saturated), (False, False))
+        self.weights.w_sm[5, 3, 1, 1] = 127
+        result = self.run_level()
+        self.assertEqual(fpn.status_flags(result), 0x40)
 
 
 class Streams(unittest.TestCase):

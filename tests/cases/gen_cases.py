@@ -290,6 +290,108 @@ def pyramid_case(seed):
     return [first, second]
 
 
+# saturation flags: a level that clamps in the merge alone, one that clamps in the smoothing alone,
+# and one whose clamps all lie outside the image. The three have equal registers and so take equal time.
+
+FLAG_CONFIG = dict(channels=2, height=1, width=20, strips=1, coarse_en=0, cshift=0)
+
+
+def requantize_to(values, scales, shifts, statistic, target):
+    for o in range(64):
+        magnitude = max(float(statistic(np.abs(values[:, o]))), 1.0)
+        scales[o] = max(1, min(65535, round(target * 2**16 / magnitude)))
+        shifts[o] = 16
+
+
+def clamp_sides(values, scales, shifts):
+    shifted = fpn.shifted_array(values, scales, shifts)
+    return bool(np.any(shifted > 127)), bool(np.any(shifted < -128))
+
+
+def clamping_level(rng, merge_clamps, smooth_clamps):
+    config = fpn.LevelConfig(**FLAG_CONFIG)
+    inputs = random_inputs(rng, config)
+    weights = base_weights(rng, config)
+
+    # a clamping array takes the upper quarter of its values past 127, a clean one holds every value to 100
+    def upper_quarter(values):
+        return np.percentile(values, 75)
+
+    sums = [fpn.merge_sums(config, weights, inputs.features[0], None)]
+    values = inside_values(config, sums, fpn.strip_columns)
+    requantize_to(values, weights.scale_lat, weights.shift_lat, upper_quarter if merge_clamps else np.max, 127 if merge_clamps else 100)
+    merge_sides = clamp_sides(values, weights.scale_lat, weights.shift_lat)
+
+    merged = merged_strips(config, weights, inputs)
+    sums = [fpn.smoothing_sums(weights, merged[0])[:, 1:31]]
+    values = inside_values(config, sums, fpn.smoothed_columns)
+    requantize_to(values, weights.scale_sm, weights.shift_sm, upper_quarter if smooth_clamps else np.max, 127 if smooth_clamps else 100)
+    smooth_sides = clamp_sides(values, weights.scale_sm, weights.shift_sm)
+
+    level = Level(config, weights, inputs, fpn.run_level(config, weights, inputs))
+    expect_flags(level, merge_clamps, smooth_clamps)
+    for clamps, sides, array in ((merge_clamps, merge_sides, "merge"), (smooth_clamps, smooth_sides, "smoothing")):
+        if clamps and sides != (True, True):
+            raise ValueError(f"{array} level clamps inside the image on one side only")
+    return level
+
+
+def outside_clamp_level(rng):
+    config = fpn.LevelConfig(**FLAG_CONFIG)
+    width = config.width
+    zeros = np.zeros(64, dtype=np.int64)
+    weights = fpn.LevelWeights(
+        w_lat=np.zeros((64, 128), dtype=np.int64),
+        bias_lat=zeros.copy(),
+        scale_lat=zeros.copy(),
+        cscale=zeros.copy(),
+        shift_lat=np.full(64, 16, dtype=np.int64),
+        w_sm=np.zeros((64, 64, 3, 3), dtype=np.int64),
+        bias_sm=zeros.copy(),
+        scale_sm=zeros.copy(),
+        shift_sm=np.full(64, 16, dtype=np.int64),
+    )
+    weights.w_lat[:, :2] = rng.integers(32, 128, size=(64, 2))
+
+    # small pixels inside, 100 in the last column, 127 in every column outside
+    image = rng.integers(-6, 7, size=(config.height, width, config.channels), dtype=np.int64)
+    image[:, width - 1] = 100
+    features = strip_features(rng, config, image)
+    outside = ~fpn.inside(fpn.strip_columns(0), width)
+    features[0][:, outside, :config.channels] = 127
+    inputs = fpn.LevelInputs(features, None)
+
+    # the last column merges to about 112 and the columns outside to about 142
+    largest = 100 * weights.w_lat[:, :2].sum(axis=1)
+    weights.scale_lat[:] = np.rint(112 * 2**16 / largest)
+
+    # the dx = -1 taps alone, so that only the first column outside sees the last column inside
+    weights.w_sm[:, :, 1, 0] = 1
+    merged = merged_strips(config, weights, inputs)
+    edge = int(merged[0][0, width + 1].sum())
+    weights.scale_sm[:] = round(140 * 2**16 / edge)
+
+    level = Level(config, weights, inputs, fpn.run_level(config, weights, inputs))
+    expect_flags(level, False, False)
+    merge_outside = fpn.clamped(fpn.merge_sums(config, weights, features[0], None), weights.scale_lat, weights.shift_lat)
+    sums = fpn.smoothing_sums(weights, level.result.merged[0])[:, 1:31]
+    smooth_outside = fpn.clamped(sums, weights.scale_sm, weights.shift_sm)
+    if not np.any(merge_outside[:, outside]) or not np.any(smooth_outside[:, ~fpn.inside(fpn.smoothed_columns(0), width)]):
+        raise ValueError("the outside level has no clamp outside the image")
+    return level
+
+
+def expect_flags(level, merge, smooth):
+    flags = (level.result.merge_saturated, level.result.smooth_saturated)
+    if flags != (merge, smooth):
+        raise ValueError(f"level flags {flags}, intended {(merge, smooth)}")
+
+
+def flags_case(seed):
+    rng = np.random.default_rng(seed)
+    return [clamping_level(rng, True, False), clamping_level(rng, False, True), outside_clamp_level(rng)]
+
+
 CASES = {
     "workload": lambda: simple_case(101, channels=128, height=3, width=59, strips=2, coarse_en=1, cshift=4),
     "bank_rotation": lambda: simple_case(102, ramp_coarse_image, channels=2, height=3, width=59, strips=2,
@@ -304,10 +406,11 @@ CASES = {
     "odd_height": lambda: simple_case(110, channels=2, height=1, width=89, strips=3, coarse_en=1, cshift=4),
     "framing": lambda: simple_case(111, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
     "done_race": lambda: simple_case(112, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
+    "sat_flags": lambda: flags_case(113),
 }
 
 # the cases that the bench also runs at 2 lanes, in tests/cases/two_lanes
-TWO_LANE_CASES = ["two_channels", "odd_height", "backpressure"]
+TWO_LANE_CASES = ["two_channels", "odd_height", "backpressure", "sat_flags"]
 
 
 # files
@@ -354,6 +457,7 @@ def write_case(folder, name, levels):
     write_lines(os.path.join(folder, "skip.hex"), stream_lines(skip, 16) if skip else ["0" * 17])
     write_lines(os.path.join(folder, "exp_merged.hex"), stream_lines(merged, 16))
     write_lines(os.path.join(folder, "exp_smooth.hex"), stream_lines(smoothed, 16))
+    write_lines(os.path.join(folder, "flags.hex"), [f"{fpn.status_flags(level.result):08x}" for level in levels])
     if name == "two_channels":
         write_lines(os.path.join(folder, "wgt.hex"), stream_lines(wgt, 16))
     if name == "resets":

@@ -22,7 +22,7 @@ export RESULTS REPORTS
 
 .PHONY: all synth floorplan global_place place picture equivalence early check-fanout check-layout check-tests design-files ci clean routed-picture \
   bench-two-lanes \
-  cts global_route route fill eco final gds views signoff
+  cts global_route route fill eco final gds base-views views signoff
 all: place picture
 
 synth:
@@ -103,29 +103,42 @@ gds: final
 	  sh -c 'klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }'
 	@tail -1 $(LOGS)/gds.log
 
-# timing models from constraints without the port drivers, which belong to the parent
-views: gds
-	@mkdir -p $(VIEWS) $(BUILD)/views_sdc
-	@grep -v "^set_driving_cell" constraints/func.sdc > $(BUILD)/views_sdc/func_views.sdc
-	@$(STAGE) views $(STAMPS) $(RESULTS)/final.odb $(RESULTS)/final.spef $(BUILD)/views_sdc/func_views.sdc flow/views.tcl $(SETTINGS) -- \
-	  sh -c 'for corner in ss ff; do CORNER=$$corner VIEWS=$(VIEWS) VIEWS_SDC=$(BUILD)/views_sdc/func_views.sdc $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	         || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; done'
-	@cp $(RESULTS)/final.gds $(VIEWS)/$(DESIGN).gds
-	@cp $(RESULTS)/final.spef $(VIEWS)/$(DESIGN).spef
-	@cp $(RESULTS)/final.v $(VIEWS)/$(DESIGN).v
-	@python3 flow/chain_view.py $(RESULTS)/scan_chains_cts.txt $(RESULTS)/final.v > $(VIEWS)/$(DESIGN)_scan_chains.txt
-	@cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
-	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
-	@ls $(VIEWS)
-	@$(MAKE) -s -f scripts/signoff_checks.mk views-check VIEWS_DIR=$(VIEWS)
+# hand-off views of the layout in build folder $(1), with timing models from constraints without
+# the port drivers, which belong to the parent
+define write_views
+	@mkdir -p $(1)/views $(1)/views_sdc $(1)/logs
+	@grep -v "^set_driving_cell" constraints/func.sdc > $(1)/views_sdc/func_views.sdc
+	@$(STAGE) views $(1)/stamps $(1)/layout/final.odb $(1)/layout/final.spef $(1)/views_sdc/func_views.sdc flow/views.tcl $(SETTINGS) -- \
+	  sh -c 'for corner in ss ff; do CORNER=$$corner RESULTS=$(1)/layout VIEWS=$(1)/views VIEWS_SDC=$(1)/views_sdc/func_views.sdc $(PNR) flow/views.tcl \
+	         > $(1)/logs/views_$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; done'
+	@cp $(1)/layout/final.gds $(1)/views/$(DESIGN).gds
+	@cp $(1)/layout/final.spef $(1)/views/$(DESIGN).spef
+	@cp $(1)/layout/final.v $(1)/views/$(DESIGN).v
+	@python3 flow/chain_view.py $(1)/layout/scan_chains_cts.txt $(1)/layout/final.v > $(1)/views/$(DESIGN)_scan_chains.txt
+	@cp constraints/func.sdc $(1)/views/$(DESIGN)_func.sdc
+	@cp constraints/shift.sdc $(1)/views/$(DESIGN)_shift.sdc
+	@ls $(1)/views
+	@$(MAKE) -s -f scripts/signoff_checks.mk views-check BUILD=$(1) VIEWS_DIR=$(1)/views
+endef
+
+# release 1.0's views, from the base layout
+base-views: gds
+	$(call write_views,$(BUILD))
+
+# the views of the current release, 1.1
+views: eco-views
 
 # SIGNOFF_FLAGS such as --release or --record are passed on to the sign-off run
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; \
-	 else echo "own-checks: no such target, the project's own checks did not run"; exit 1; fi
+# both configurations and the own checks on both layouts run, whichever fails
+signoff: gds base-views views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SOURCE) || status=1; \
+	exit $$status
 
 equivalence: global_place
 	@$(STAGE) equivalence $(STAMPS) $(RESULTS)/scan_func.v $(RTL) tools/equivalence.sh -- \
@@ -163,6 +176,9 @@ check-tests:
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) bench-two-lanes
+	$(MAKE) eco-source
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-bench-two-lanes eco-fault-tests
 	$(MAKE) global_place equivalence
 	$(MAKE) place early check-layout check-tests own-check-tests
 
@@ -176,3 +192,5 @@ clean:
 
 # the project's own sign-off checks
 -include scripts/signoff_checks.mk
+
+include eco/eco1.mk

@@ -6,7 +6,7 @@ The engine is checked against the reference model ``model/fpn_model.py`` by a se
 Reference model
 ---------------
 
-The model computes every bit of every stream from a level's parameters, weights and inputs. Its tests (``python3 -m unittest model.test_model``) check hand-worked requantizer values (shift 0, 1 and 31, the largest scale, rounding of negative halves, saturation both ways), the wrap of the coarse term, a scalar re-computation of every merged and some smoothed pixels of a small two-strip level in image coordinates, and the word count and order of every stream. ``tests/cases/gen_cases.py`` writes the bench cases with fixed seeds; ``--check`` regenerates them and compares.
+The model computes every bit of every stream from a level's parameters, weights and inputs. Its tests (``python3 -m unittest model.test_model``) check hand-worked requantizer values (shift 0, 1 and 31, the largest scale, rounding of negative halves, saturation both ways), the wrap of the coarse term, a scalar re-computation of every merged and some smoothed pixels of a small two-strip level in image coordinates, and the word count and order of every stream. ``tests/cases/gen_cases.py`` writes the bench cases with fixed seeds, each with the model's STATUS flags of every level in ``flags.hex`` (bits 5 and 6 as ``status_flags()`` gives them); ``--check`` regenerates them and compares. The case data of this tree was written by ``python3 tests/cases/gen_cases.py`` and ``python3 tests/cases/gen_cases.py --lanes 2``.
 
 Bench runs
 ----------
@@ -123,6 +123,90 @@ backpressure      random gaps and long stalls on every input and random ``out_tr
 
 The three runs pass in Verilator (1.0, 0.9 and 1.0 s) and in the simulator. They reach the 2-lane packing branch of ``out_requant``, in which the pixels past column 30 are not read. ``make check-tests`` feeds the 2-lane bench the 4-lane ``odd_height`` case, which fails on its smoothed word count, and a 2-lane case whose expected merged words are in the 4-lane layout (``tests/cases/two_lanes_bad``), which fails on the first merged word.
 
+Saturation flags (ECO 1)
+------------------------
+
+The bench of release 1.1 is the bench above with ``eco/eco1_tb.patch``, which ``make eco-source`` applies to the copy in ``build/eco1/source`` together with the RTL patch. ``tb/`` itself stays as released, so that release 1.0 keeps its own bench. ``make eco-bench`` runs the patched bench on the patched copy with the runs of ``build/eco1/source/design.json``, which are the twelve runs above with ``+flags=sequence`` added to ``formats``. ``make eco-bench-two-lanes`` runs the three 2-lane runs on a 2-lane copy of the patched RTL, with the flag sequence added to ``two_channels``.
+
+Flag monitor
+~~~~~~~~~~~~
+
+The release 1.0 checks compare whole STATUS words, so the patched bench hands them STATUS reads without bits 5 and 6, and a monitor on the register port judges those two bits in every acknowledged STATUS read of every run. It follows the START writes that the engine can take (not while BUSY, and not before two ``cfg_clk`` edges have passed since the release of ``rst_n``) and expects the following:
+
+====================  ===================================================================================
+STATUS read           MERGE_SAT and SMOOTH_SAT expected
+====================  ===================================================================================
+during a level        the flags of the last level that set DONE, or 0 after ``cfg_rst_n`` (BUSY 1)
+after a level         the model's flags of the level (``flags.hex``) in the first read with BUSY 0
+cut by ``rst_n``      the level's flags if the first read with BUSY 0 shows DONE, else unchanged; the
+                      bench starts such levels with DONE clear
+cancelled             unchanged (0), for a START that ``cfg_rst_n`` cancelled (BUSY 0 in the first read
+                      after the reset)
+idle                  unchanged
+====================  ===================================================================================
+
+A run fails when a level is never seen to end in a STATUS read, or when no level of the run sets DONE. Every case level of release 1.0 clamps in both arrays, so these runs see both flags at 1 after each DONE and cover the flags across ``cfg_rst_n`` and ``rst_n`` in mid-level (``resets``), a START under ``rst_n`` and a cancelled START.
+
+Flag case and sequence
+~~~~~~~~~~~~~~~~~~~~~~
+
+The case ``sat_flags`` holds three levels with equal registers (2 channels, one row, ``WIDTH`` 20, one strip, no coarse input), so that each takes the same cycles. Their data are built for the purpose and ``gen_cases.py`` checks them with the model:
+
+=======  ============  ==================================================================================
+level    flags         data
+=======  ============  ==================================================================================
+0        ``0x20``      the merge clamps the upper quarter of its values, both ways; every smoothed value
+                       inside the image lies within 100
+1        ``0x40``      every merged value inside the image lies within 100; the smoothing clamps its
+                       upper quarter, both ways
+2        ``0x00``      the merge clamps only at columns outside the image (127 in every pixel there), and
+                       the smoothing only at column 20, which takes the last column inside through its
+                       dx = -1 taps
+=======  ============  ==================================================================================
+
+``+flags=sequence`` runs the following after its run. Levels are started at whole multiples of the clocks' common period, as in ``done_race``, so that they run in the same cycles:
+
+#. ``cfg_rst_n`` with a STATUS read waiting at its release: STATUS reads 0.
+#. Level 0, STATUS read at every even edge from START until BUSY falls, with DONE clear.
+#. Level 1 with DONE still set, read at every odd edge. The two levels must give their output words at the same times after START, and their reads must agree on one edge that sets DONE (edge 22,030 after START, 144 ns after the last output word); otherwise the run fails with "a reset cannot be placed". Between them every ``cfg_clk`` cycle from START to DONE is read: DONE reads 1 throughout, the flags are those of level 0 up to the edge that sets DONE and those of level 1 from the next, and both bits change at that edge.
+#. ``rst_n`` after DONE, a START written while it is asserted, and a STATUS read presented at its release: DONE and ``0x40`` are kept and BUSY stays 0.
+#. Level 2 started with DONE set, ``cfg_rst_n`` in mid-level with a STATUS read at its release (BUSY 1, DONE and the flags 0), then DONE with ``0x00``.
+#. Level 0 three times with DONE cleared before START, cut by ``rst_n`` at the places in the table below, each followed by a STATUS read at the release of ``rst_n``.
+#. A write of 1 to STATUS bits 2 to 6, which changes nothing, and a write that clears DONE, which leaves the flags.
+
+Levels 0 and 1 give a clamping level followed by a clean one in the merge, levels 1 and 2 in the smoothing (finding E1), steps 2 to 4 cover finding E2, and steps 4 and 6 finding E3. Between the last output word and the edge that sets DONE the outcome depends on where the synchronized reset falls against that edge, which the pins do not show, so the bench accepts DONE set with the level's flags or DONE and both flags unchanged, and fails on anything else. The RTL gives these outcomes:
+
+=================================================  =========================================
+``rst_n`` asserted                                  outcome in the RTL
+=================================================  =========================================
+1.5 ``clk`` cycles before the last output word      DONE not set, flags kept (required)
+6 ns before the edge that sets DONE                 DONE not set, flags kept
+2 ns before the edge that sets DONE                 DONE set with the level's ``0x20``
+after DONE                                          DONE and flags kept (required)
+=================================================  =========================================
+
+Fault tests
+~~~~~~~~~~~
+
+``make eco-fault-tests`` puts the fault of each review finding back into a copy of the patched RTL (``BENCH_PATCH`` on top of ``build/eco1/source``) and requires the flag run to fail with its own reason. The patches in ``tests/faults/`` also apply to ``build/eco1/source`` with ``patch -p1``.
+
+===================================  ===========================================================================
+patch                                fault and first failure
+===================================  ===========================================================================
+``eco1_e1_clear_at_launch.patch``    The clk flags are cleared by the parameter copy, whose edge the closed
+                                     gates do not pass. "STATUS 00000062 at the end of level 0 of
+                                     tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected":
+                                     the smoothing flag of the preceding level survives.
+``eco1_e2_flags_from_start.patch``   The ``cfg_clk`` copies are cleared by a START. "STATUS 00000003 while a
+                                     level runs, MERGE_SAT 1 SMOOTH_SAT 0 of the last level that set DONE
+                                     expected", in the first read after the START of level 1.
+``eco1_e3_clk_flag_reset.patch``     The clk flags take the ``clk`` reset. "STATUS 00000002 at the end of
+                                     level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0
+                                     expected", after ``rst_n`` 2 ns before the edge that sets DONE.
+===================================  ===========================================================================
+
+The twelve runs of the patched bench pass in Verilator, in ``make eco-bench`` and in the sign-off's bench check on ``build/eco1/source/design.json`` (21.8 s together there). The ``formats`` run with the flag sequence simulates 663 us, against 120 us without it, and took 2.4 to 3.3 s of wall time as the machine's load varied. At 2 lanes ``two_channels`` with the sequence takes 4.2 s, and the three fault runs 0.8, 0.9 and 2.8 s.
+
 Assertions in the RTL
 ---------------------
 
@@ -207,6 +291,7 @@ Known weaknesses
 ----------------
 
 - The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
+- The flag sequence places ``rst_n`` against the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, as ``done_race`` does, and the RTL's outcome 2 ns before that edge is the only one that sets DONE under a reset. The interface allows both outcomes there, so a change that stops setting DONE in that cycle would pass, and finding E3 would then be covered by no run.
 - Mutant 5 (``merge_unit`` skip read at every pixel) is seen at the pins, because skip words after a freed half are taken a cycle later, but the interface fixes no time for taking them, so no run checks that cycle.
 - ``done_race`` meets the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, the one that its levels repeat; other phases reach that edge only by chance in the other runs.
 - ``done_race`` no longer writes DONE one edge after the edge that sets it. A later write is seen to clear DONE only at the end of every level, so a setting of DONE that lasted two cycles would pass the bench.

@@ -1,0 +1,102 @@
+# ECO 1: the patched copy of rtl/ and tb/, its synthesis and the change on the routed database
+ECO = eco1
+ECO_SOURCE = build/$(ECO)/source
+ECO_BUILD = build/$(DESIGN)_$(ECO)
+ECO_RESULTS = $(ECO_BUILD)/layout
+ECO_PATCHES = eco/$(ECO)_rtl.patch $(wildcard eco/$(ECO)_tb.patch)
+# the run of release 1.0 that also runs the flag sequence of the patched bench
+ECO_FLAG_RUN = formats
+ECO_FLAG_ARGS = +flags=sequence
+
+.PHONY: eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-check-tests eco-bench eco-bench-two-lanes eco-fault-tests
+
+$(ECO_SOURCE)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f 2>/dev/null) $(wildcard tb/*.sv tb/*.f) design.json $(ECO_PATCHES) eco/eco1.mk
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	@python3 -c 'import json, sys; root = sys.argv[1]; design = json.load(open("design.json")); \
+	  design["files"] = [f"{root}/{name}" for name in design["files"]]; design["inc"] = [f"{root}/{name}" for name in design["inc"]]; \
+	  design["bench"]["files"] = [f"{root}/{name}" for name in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = [f"{run} {sys.argv[3]}" if run == f"+test={sys.argv[2]}" else run for run in design["bench"]["plusargs"]]; \
+	  open(f"{root}/design.json", "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SOURCE) $(ECO_FLAG_RUN) $(ECO_FLAG_ARGS)
+	@echo "$(ECO) source: $(ECO_SOURCE), patched by $(ECO_PATCHES)"
+
+eco-source: $(ECO_SOURCE)/rtl/files.f
+
+eco-synth: eco-source
+	@$(MAKE) -s synth SOURCE_ROOT=$(ECO_SOURCE) BUILD=$(ECO_BUILD)
+
+# the change on the routed database of the release: a patch computed from the two netlists,
+# then the edit, placement of the new cells and routing of the touched nets
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_PATCH = $(ECO_RESULTS)/$(ECO)_patch.txt
+ECO_EXPECTED = u_cfg.cfg_rdata[5] u_cfg.cfg_rdata[6]
+ECO_ENV = BASE_RESULTS=$(RESULTS) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS)
+
+eco-layout: eco-synth final
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	@$(STAGE) $(ECO)_patch $(ECO_STAMPS) $(RESULTS)/final.v $(ECO_BUILD)/synth/synth.v flow/$(ECO)_patch.py flow/config.mk -- \
+	  sh -c 'python3 flow/$(ECO)_patch.py --routed $(RESULTS)/final.v --patched $(ECO_BUILD)/synth/synth.v \
+	         --expect $(foreach name,$(ECO_EXPECTED),"$(name)") --prefix $(ECO)_ --out $(ECO_PATCH) > $(ECO_LOGS)/$(ECO)_patch.log 2>&1 \
+	         || { tail -20 $(ECO_LOGS)/$(ECO)_patch.log; exit 1; }'
+	@grep -h "^patch\|^registers\|^patterns" $(ECO_LOGS)/$(ECO)_patch.log
+	@$(STAGE) $(ECO) $(ECO_STAMPS) $(RESULTS)/final.odb $(RESULTS)/scan_chains_cts.txt $(ECO_PATCH) flow/$(ECO).tcl $(LATE_SETTINGS) -- \
+	  sh -c '$(ECO_ENV) ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=$(ECO)_ $(PNR) flow/$(ECO).tcl > $(ECO_LOGS)/$(ECO).log 2>&1 \
+	         || { tail -20 $(ECO_LOGS)/$(ECO).log; exit 1; }; $(CHECK_PNR_LOG) $(ECO_LOGS)/$(ECO).log'
+	@grep -h "^$(ECO)" $(ECO_LOGS)/$(ECO).log
+
+# the release's final and gds stages on the changed database
+eco-final: eco-layout
+	@$(STAGE) $(ECO)_final $(ECO_STAMPS) $(ECO_RESULTS)/eco.odb flow/final.tcl $(LATE_SETTINGS) -- \
+	  sh -c '$(ECO_ENV) $(PNR) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 || { tail -20 $(ECO_LOGS)/final.log; exit 1; }; \
+	         $(CHECK_PNR_LOG) $(ECO_LOGS)/final.log'
+	@grep -h "^final\|^Design area" $(ECO_LOGS)/final.log
+
+eco-gds: eco-final
+	@$(STAGE) $(ECO)_gds $(ECO_STAMPS) $(ECO_RESULTS)/final.def flow/gds.py flow/closing.mk -- \
+	  sh -c 'RESULTS=$(ECO_RESULTS) klayout -zz -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }'
+	@tail -1 $(ECO_LOGS)/gds.log
+
+# the patch is refused where the netlists differ otherwise than expected: once with the
+# release's own synthesis in place of the new one, and once with a change left unnamed
+ECO_CHECKS = $(ECO_BUILD)/check_tests
+
+eco-check-tests: eco-synth final
+	@mkdir -p $(ECO_CHECKS)
+	@scripts/expect_failure.sh python3 flow/$(ECO)_patch.py --routed $(RESULTS)/final.v --patched $(SYNTH_DIR)/synth.v \
+	  --expect $(foreach name,$(ECO_EXPECTED),"$(name)") --out $(ECO_CHECKS)/unchanged.txt > $(ECO_CHECKS)/unchanged.log 2>&1 \
+	  || { cat $(ECO_CHECKS)/unchanged.log; exit 1; }
+	@grep "^error: expected changes not found" $(ECO_CHECKS)/unchanged.log
+	@scripts/expect_failure.sh python3 flow/$(ECO)_patch.py --routed $(RESULTS)/final.v --patched $(ECO_BUILD)/synth/synth.v \
+	  --expect "$(firstword $(ECO_EXPECTED))" --out $(ECO_CHECKS)/unnamed.txt > $(ECO_CHECKS)/unnamed.log 2>&1 \
+	  || { cat $(ECO_CHECKS)/unnamed.log; exit 1; }
+	@grep "^error: unexpected differences" $(ECO_CHECKS)/unnamed.log
+
+# the patched bench on the patched copy, with the runs of its design.json
+ECO_BENCH = env BENCH_SOURCE=$(ECO_SOURCE) sh $(ECO_SOURCE)/tb/run.sh
+
+eco-bench: eco-source
+	@python3 -c 'import json, sys; print("\0".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]), end="")' $(ECO_SOURCE)/design.json \
+	  | xargs -0 $(ECO_BENCH)
+
+eco-bench-two-lanes: eco-source
+	BENCH_LANES=2 $(ECO_BENCH) $(foreach run,$(TWO_LANE_RUNS),"+test=$(run) +cases=tests/cases/two_lanes +lanes=2$(if $(filter two_channels,$(run)), $(ECO_FLAG_ARGS))")
+
+# each fault puts back the fault of one finding of the ECO review, and the flag run must fail on it
+ECO_FAULT_RUN = "+test=$(ECO_FLAG_RUN) $(ECO_FLAG_ARGS)"
+ECO_FAULT_LOG = logs/test=$(ECO_FLAG_RUN),$(subst +,,$(ECO_FLAG_ARGS)).log
+
+eco-fault-tests: eco-source
+	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e1_clear_at_launch.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
+	grep -q "^reason: flags: STATUS 00000062 at the end of level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected" build/$(ECO)/tb_eco1_e1_clear_at_launch/$(ECO_FAULT_LOG)
+	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e2_flags_from_start.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
+	grep -q "^reason: flags: STATUS 00000003 while a level runs, MERGE_SAT 1 SMOOTH_SAT 0 of the last level that set DONE" build/$(ECO)/tb_eco1_e2_flags_from_start/$(ECO_FAULT_LOG)
+	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e3_clk_flag_reset.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
+	grep -q "^reason: flags: STATUS 00000002 at the end of level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected" build/$(ECO)/tb_eco1_e3_clk_flag_reset/$(ECO_FAULT_LOG)
+
+# release 1.1's views, from the changed database
+eco-views: eco-gds
+	$(call write_views,$(ECO_BUILD))

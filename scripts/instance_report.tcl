@@ -18,9 +18,10 @@ proc instance_class {inst} {
   if {[regexp {^(input|output|port_buffer)[0-9]*$} $name]} { return "port buffers" }
   if {[regexp {^(rebuffer|split|load_slew|wire|max_length|max_cap)} $name]} { return "repair buffers" }
   if {[regexp {^(remap|_[0-9]+_|clone|gate)} $name] || [string match *TIE* $cell]} { return logic }
+  if {[regexp {^eco[0-9]+_} $name]} { return "eco gates" }
   return ""
 }
-set classes {logic "repair buffers" flops "lockup latches" "clock gates" "clock buffers" "hold buffers" \
+set classes {logic "eco gates" "repair buffers" flops "lockup latches" "clock gates" "clock buffers" "hold buffers" \
   "port buffers" "memory clock buffers" taps memories "filler and decap"}
 set count [dict create]
 set area [dict create]

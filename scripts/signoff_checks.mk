@@ -14,7 +14,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(firstword $(wildcard $(RESULTS)/scan_chains_cts.txt) $(RESULTS)/scan_chains.txt)
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
+.PHONY: source-lists own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
   latency-report power-summary
 
 own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check instance-report
@@ -59,12 +59,22 @@ scan-shift: $(CELL_LIST)
 	  > $(CHECKS)/scan_shift/sim.log 2>&1; \
 	$(call sim_verdict,$(CHECKS)/scan_shift/sim.log,^(chain|FAULT|SCAN|ERROR|.*error),SCAN SHIFT PASS)
 
+# the design's sources, from the checkout or from a patched copy of its rtl/ and tb/
+CHECK_SOURCE ?= .
+RTL_LIST = $(CHECKS)/source/rtl.f
+TB_LIST = $(CHECKS)/source/tb.f
+
+source-lists:
+	@mkdir -p $(CHECKS)/source
+	@sed 's|^|$(CHECK_SOURCE)/|' $(CHECK_SOURCE)/rtl/files.f > $(RTL_LIST)
+	@sed 's|^|$(CHECK_SOURCE)/|' $(CHECK_SOURCE)/tb/files.f > $(TB_LIST)
+
 # four states on the RTL and on the synthesized netlist
 XPROP_DESIGNS ?= rtl netlist
 
-xprop: $(CELL_LIST)
+xprop: $(CELL_LIST) source-lists
 	@mkdir -p $(CHECKS)/xprop
-	@{ cat $(CELL_LIST) rtl/files.f; echo scripts/xprop.sv; } > $(CHECKS)/xprop/rtl.f
+	@{ cat $(CELL_LIST) $(RTL_LIST); echo scripts/xprop.sv; } > $(CHECKS)/xprop/rtl.f
 	@{ cat $(CELL_LIST); echo $(SYNTH_NETLIST); echo scripts/xprop.sv; } > $(CHECKS)/xprop/netlist.f
 	@failed=0; \
 	for design in $(XPROP_DESIGNS); do \
@@ -120,13 +130,13 @@ POWER_CASES ?= tests/cases
 # the windows come from the workload on the RTL. The simulator counts activity from a time
 # to the end of the run, so the full-load window is the run from its start less the run from
 # its end, and the idle window closes the run.
-power-ratio: $(CELL_LIST)
+power-ratio: $(CELL_LIST) source-lists
 	@mkdir -p $(CHECKS)/power
-	@{ cat $(CELL_LIST) rtl/files.f tb/files.f; } > $(CHECKS)/power/rtl.f
+	@{ cat $(CELL_LIST) $(RTL_LIST) $(TB_LIST); } > $(CHECKS)/power/rtl.f
 	@# the layout stages may rewrite these files meanwhile
 	@cp $(POWER_NETLIST) $(CHECKS)/power/netlist.v
 	@cp $(POWER_DEF) $(CHECKS)/power/layout.def
-	@{ cat $(CELL_LIST); echo $(CHECKS)/power/netlist.v; cat tb/files.f; } > $(CHECKS)/power/netlist.f
+	@{ cat $(CELL_LIST); echo $(CHECKS)/power/netlist.v; cat $(TB_LIST); } > $(CHECKS)/power/netlist.f
 	@$(call check_sim,fpn_merge_tb,$(CHECKS)/power/rtl.f) +test=workload +cases=$(POWER_CASES) > $(CHECKS)/power/rtl.log 2>&1; \
 	$(call sim_verdict,$(CHECKS)/power/rtl.log,^FIGURE,BENCH PASS)
 	@set -e; \

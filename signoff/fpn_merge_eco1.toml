@@ -1,0 +1,135 @@
+include = "signoff/fpn_merge.limits.toml"
+name = "fpn_merge_eco1"
+design = "build/eco1/source/design.json"
+
+[vars]
+layout = "build/fpn_merge_eco1/layout"
+
+[files]
+synth = "build/fpn_merge_eco1/synth/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan enable of the inferred clock gates are added after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from cfg_clk to clk"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest register field ends at bit 12 (COARSE.CSHIFT), so the upper write data bits are ignored as the register map states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.running", "u_feat_in.framing_error", "u_skip_in.framing_error", "u_wgt_in.framing_error"]
+reason = "the busy level and the sticky framing flags are single bits, each taken into cfg_clk by its own two-stage synchronizer in u_cfg"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset pins past the reset synchronizers during scan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request"]
+reason = "start request of the run handshake, taken into clk by u_cfg.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.launch_channels", "u_cfg.launch_height", "u_cfg.launch_width", "u_cfg.launch_strips", "u_cfg.launch_coarse_enable", "u_cfg.launch_coarse_shift"]
+reason = "the launch copy of the run parameters is held while the start toggle crosses and is copied into clk registers after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_merge.saturated", "u_out_rq.saturated"]
+reason = "the clamp flags of a level are stable from before running falls and are copied into u_cfg.merge_sat and u_cfg.smooth_sat only in the cfg_clk cycle that sets DONE, which follows from the synchronizer of u_seq.running"
+
+# the frozen check counts no fill cells; the stage lists those that it took out and put back in
+# build/fpn_merge_eco1/layout/eco1_removed_fill.txt. The start is the release's DEF, because the
+# check cannot read the layout tool's database.
+[frozen]
+start = "build/fpn_merge/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_merge.saturated$_DFFE_PP_",
+  "u_out_rq.saturated$_DFFE_PP_",
+  "u_cfg.merge_sat$_DFFE_PP_",
+  "u_cfg.smooth_sat$_DFFE_PP_",
+  "_056878_",
+  "_056879_",
+  "_056884_",
+  "_056885_",
+]
+reason = "the four flag registers are new sinks of the clock tree, and the four gates that gave STATUS bits 5 and 6 their constant 0 lost their loads and were removed"
+
+# no cell of the release moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the routed netlist keeps no above or below net of a requantizer lane, so each of the eight
+# lanes gets its masked compare again (about 7 gates), and the flags, their merges and the
+# read data add about 20 more with the four flops: 80 or so, bounded at 100
+[[goal]]
+figure = "cells_added"
+max = 100
+
+# the gates that forced the two read data bits to 0, at most three for each bit
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+# the new cells' own nets (about 80), the routed nets that they load (about 210), the two read
+# data inputs, and wires that the router moves aside near the new cells: bounded at 400
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+# each finding of the ECO review, put back into the patched copy, fails the bench
+[[fault]]
+build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e1_clear_at_launch.patch"
+fails = "bench"
+
+[[fault]]
+build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e2_flags_from_start.patch"
+fails = "bench"
+
+[[fault]]
+build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e3_clk_flag_reset.patch"
+fails = "bench"

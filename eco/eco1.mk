@@ -8,7 +8,7 @@ ECO_PATCHES = eco/$(ECO)_rtl.patch $(wildcard eco/$(ECO)_tb.patch)
 ECO_FLAG_RUN = formats
 ECO_FLAG_ARGS = +flags=sequence
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-check-tests eco-bench eco-bench-two-lanes eco-fault-tests
+.PHONY: eco-picture eco-crossing-test eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-check-tests eco-bench eco-bench-two-lanes eco-fault-tests
 
 $(ECO_SOURCE)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f 2>/dev/null) $(wildcard tb/*.sv tb/*.f) design.json $(ECO_PATCHES) eco/eco1.mk
 	@rm -rf $(ECO_SOURCE)
@@ -100,3 +100,17 @@ eco-fault-tests: eco-source
 # release 1.1's views, from the changed database
 eco-views: eco-gds
 	$(call write_views,$(ECO_BUILD))
+
+# the routed layout with the ECO's new cells marked
+eco-picture: eco-gds
+	@awk '$$1 == "cell" || $$1 == "flop" { gsub(/[{}]/, "", $$2); print $$2 }' $(ECO_PATCH) > $(ECO_RESULTS)/$(ECO)_cells.txt
+	@PICTURE_DEF=$(ECO_RESULTS)/final.def PICTURE_PNG=$(ECO_RESULTS)/final.png PICTURE_MARK=$(ECO_RESULTS)/$(ECO)_cells.txt \
+	  klayout -zz -r flow/picture.py > $(ECO_LOGS)/picture.log 2>&1 || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
+	@echo "picture: $(ECO_RESULTS)/final.png, $$(wc -l < $(ECO_RESULTS)/$(ECO)_cells.txt) cells marked"
+
+# a copy of the ECO's layout with STATUS bit 5 read from the clk flag past its cfg_clk copy,
+# which crossings must refuse and name; it needs the routed layout, so CI does not run it
+eco-crossing-test: eco-gds
+	@$(MAKE) -s -f scripts/signoff_checks.mk crossing-test BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) CROSSING_CONFIG=signoff/$(DESIGN)_$(ECO).toml \
+	  CROSSING_FROM=u_merge.saturated CROSSING_TO='u_cfg.cfg_rdata[5]' CROSSING_BYPASS=u_cfg.merge_sat \
+	  CROSSING_FROM_CLOCK=clk CROSSING_TO_CLOCK=cfg_clk

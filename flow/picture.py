@@ -32,6 +32,12 @@ unit_colours = {
 other_colour = 0xd9d9d9
 macro_colour = 0x303030
 
+# cells named in PICTURE_MARK are drawn in black over the rest, 2 um across so that one cell shows
+marked = set()
+if os.environ.get("PICTURE_MARK"):
+    marked = {line.split()[0] for line in open(os.environ["PICTURE_MARK"]) if line.strip()}
+mark_colour = 0x101010
+
 drawing = pya.Layout()
 drawing.dbu = 1.0 / units
 sheet = drawing.create_cell("fpn_merge")
@@ -47,6 +53,7 @@ def layer(colour):
 sheet.shapes(layer(0x000000)).insert(pya.Box(die[0], die[1], die[2], die[3]))
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 pattern = re.compile(r"^\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M | re.S)
+marks = []
 for entry in components.split(";"):
     match = pattern.search(entry)
     if not match:
@@ -65,7 +72,15 @@ for entry in components.split(";"):
     else:
         unit = re.split(r"[./\\]", name.lstrip("\\"))[0]
         colour = unit_colours.get(unit, other_colour)
+    if name in marked:
+        center = box.center()
+        box = pya.Box(center.x - units, center.y - units, center.x + units, center.y + units)
+        marks.append(box)
+        continue
     sheet.shapes(layer(colour)).insert(box)
+
+for box in marks:
+    sheet.shapes(layer(mark_colour)).insert(box)
 
 pins = text[text.index("\nPINS"):text.index("END PINS")]
 pin_layer = layer(0xff0000)

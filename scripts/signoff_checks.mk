@@ -258,6 +258,8 @@ CROSSING_DEF ?= $(RESULTS)/final.def
 CROSSING_FROM ?= u_cfg.width_reg[3]
 CROSSING_TO ?= u_cfg.width[3]
 CROSSING_BYPASS ?= u_cfg.launch_width[3]
+CROSSING_FROM_CLOCK ?= cfg_clk
+CROSSING_TO_CLOCK ?= clk
 CROSSING_BAD = $(CHECKS)/bad/crossing
 
 crossing-test:
@@ -272,7 +274,7 @@ crossing-test:
 	  echo "FAIL: crossings accepted $(CROSSING_FROM) to $(CROSSING_TO), see $(CROSSING_BAD)/signoff.log"; exit 1; \
 	fi
 	@grep -q '^SIGNOFF FAIL' $(CROSSING_BAD)/signoff.log \
-	  && grep 'fail unlisted/' $(CROSSING_BAD)/signoff.log | grep -q -F '$(CROSSING_FROM) (cfg_clk) to $(CROSSING_TO) (clk)' \
+	  && grep 'fail unlisted/' $(CROSSING_BAD)/signoff.log | grep -q -F '$(CROSSING_FROM) ($(CROSSING_FROM_CLOCK)) to $(CROSSING_TO) ($(CROSSING_TO_CLOCK))' \
 	  || { echo "FAIL: crossings did not name $(CROSSING_FROM) to $(CROSSING_TO), see $(CROSSING_BAD)/signoff.log"; exit 1; }
 	@echo "ok: crossings rejected $(CROSSING_FROM) to $(CROSSING_TO):"; grep 'fail unlisted/' $(CROSSING_BAD)/signoff.log | sed 's/^ */  /'
 

@@ -74,6 +74,7 @@ reason = "the launch copy of the run parameters is held while the start toggle c
 [[crossing]]
 scheme = "qualified"
 from = ["u_merge.saturated", "u_out_rq.saturated"]
+to = ["u_cfg.merge_sat", "u_cfg.smooth_sat"]
 reason = "the clamp flags of a level are stable from before running falls and are copied into u_cfg.merge_sat and u_cfg.smooth_sat only in the cfg_clk cycle that sets DONE, which follows from the synchronizer of u_seq.running"
 
 # the frozen check counts no fill cells; the stage lists those that it took out and put back in

@@ -19,3 +19,23 @@ fpn_merge,setup_slack_ns,0.042355
 fpn_merge,synth_cells,49902
 fpn_merge,timed_endpoints,52723
 fpn_merge,wire_length_um,344975
+fpn_merge_eco1,bench_idle_end_ns,243122
+fpn_merge_eco1,bench_idle_start_ns,236010
+fpn_merge_eco1,bench_lanes,4
+fpn_merge_eco1,bench_load_end_ns,177100
+fpn_merge_eco1,bench_load_start_ns,61504
+fpn_merge_eco1,bench_pixel_cycles,1095
+fpn_merge_eco1,cell_area_um2,9818.42
+fpn_merge_eco1,core_area_um2,26220
+fpn_merge_eco1,die_area_um2,26943.7
+fpn_merge_eco1,excepted_endpoints,138
+fpn_merge_eco1,exceptions,12
+fpn_merge_eco1,hold_slack_ns,0.009565
+fpn_merge_eco1,max_delays_ns,4.889
+fpn_merge_eco1,period_ns,0.889
+fpn_merge_eco1,pixel_cycles_at_4_lanes,1095
+fpn_merge_eco1,power_mw,100.234
+fpn_merge_eco1,setup_slack_ns,0.042347
+fpn_merge_eco1,synth_cells,50030
+fpn_merge_eco1,timed_endpoints,52739
+fpn_merge_eco1,wire_length_um,346911

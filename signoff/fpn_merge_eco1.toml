@@ -124,13 +124,16 @@ max = 400
 
 # each finding of the ECO review, put back into the patched copy, fails the bench
 [[fault]]
+name = "eco1_e1_clear_at_launch"
 build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e1_clear_at_launch.patch"
 fails = "bench"
 
 [[fault]]
+name = "eco1_e2_flags_from_start"
 build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e2_flags_from_start.patch"
 fails = "bench"
 
 [[fault]]
+name = "eco1_e3_clk_flag_reset"
 build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e3_clk_flag_reset.patch"
 fails = "bench"

@@ -1,12 +1,17 @@
 Integration notes
 =================
 
-fpn_merge is delivered as one hard macro that the NPU places eight times, once per camera stream. This document gives what the NPU level needs to place, connect, time, power and test the copies. The ports and the register map are in ``doc/interface.rst``. Figures are from the routed layout of run 13 (``runs/README.rst``). Those marked *views check* are printed by ``scripts/views_check.py`` at the end of ``make views`` and are refreshed from a later run by running it again.
+fpn_merge is delivered as one hard macro that the NPU places eight times, once per camera stream. This document gives what the NPU level needs to place, connect, time, power and test the copies. The ports and the register map are in ``doc/interface.rst``. Figures are from the routed layout of release 1.1, which is ECO 1 on run 13 (``runs/eco1.rst``), unless named otherwise. Those marked *views check* are printed by ``scripts/views_check.py`` at the end of ``make views`` and are refreshed from a later run by running it again.
 
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/fpn_merge/views/`` from the signed-off database and then runs the views check on it.
+``make views`` writes the hand-off set of release 1.1 into ``build/fpn_merge_eco1/views/`` from the ECO's database and then runs the views check on it. ``make base-views`` writes the set of release 1.0 into ``build/fpn_merge/views/``.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+For the NPU, release 1.1 changes the register map alone: STATUS gains the read-only bits 5 (MERGE_SAT) and 6 (SMOOTH_SAT), which release 1.0 reads as 0 (``doc/interface.rst``). Software that masks STATUS to bits 0 to 4 works unchanged. The pins, their order and layers, the outline, the obstructions and the supply straps are those of release 1.0, and the LEF is the same file (equal SHA-256). The timing models, netlist, SPEF, chain file and GDS are new. The insertion delays and clock-to-output figures below are from the 1.1 models and differ from those of 1.0 by 0.2 ps at most, and chains 0 and 4 are two flops longer.
 
 ==============================  ==================================================  ==================================================
 file                            content                                             made by
@@ -53,7 +58,7 @@ The origin is the lower left corner of the placed outline, counted from the NPU 
 
 The origins follow from the track grid, which the NPU must take from the platform's ``openRoad/make_tracks.tcl`` as the block did. Every signal pin centre of the abstract lies on a track: M4 tracks run every 0.048 um from 0.012 um in y, and M5 tracks every 0.048 um from 0.012 um in x. The outline is 4313.25 M5 pitches wide, so a mirrored copy has its south pins 0.012 um off the grid of an ``R0`` copy and needs an origin 0.012 um further on. The step of 0.432 um is also a multiple of the 0.054 um site, and 2.16 um is a multiple of the 0.27 um row and the M4 pitch. ``place_macro`` moves a copy that is off this grid onto it. The channels alternate, because with one channel width the ``R0`` and ``MY`` copies cannot both stand on the grid.
 
-The views check places eight copies from these figures, alternating ``R0`` and ``MY`` from an ``R0`` copy at the west end, and fails if a pin of a copy is off its track or if two outlines with their keep-outs overlap. On run 13 (*views check*) the copies stand at 0, 227.772, 455.76, 683.532, 911.52, 1,139.292, 1,367.28 and 1,595.052 um from the first, and the row is 1,802.088 um wide, 1,808.568 um with its keep-out.
+The views check places eight copies from these figures, alternating ``R0`` and ``MY`` from an ``R0`` copy at the west end, and fails if a pin of a copy is off its track or if two outlines with their keep-outs overlap. On release 1.1 (*views check*) the copies stand at 0, 227.772, 455.76, 683.532, 911.52, 1,139.292, 1,367.28 and 1,595.052 um from the first, and the row is 1,802.088 um wide, 1,808.568 um with its keep-out.
 
 Pins
 ----
@@ -83,30 +88,30 @@ south  M5     output     ``scan_out[11:0]``                                     
 area   M9     supply     ``VDD`` ``VSS``                                                       none         2
 =====  =====  =========  ====================================================================  ===========  =====
 
-On run 13 (*views check*) the west pins span y 25.02 to 129.036 um, the east pins y 19.74 to 70.428 um, and the south pins x 0.732 to 206.124 um, all counted on the ``R0`` outline. Each pin is 0.024 um wide and reaches 0.084 um into the outline from its edge.
+On release 1.1 (*views check*) the west pins span y 25.02 to 129.036 um, the east pins y 19.74 to 70.428 um, and the south pins x 0.732 to 206.124 um, all counted on the ``R0`` outline. Each pin is 0.024 um wide and reaches 0.084 um into the outline from its edge.
 
 The abstract obstructs M1 to M9 over the whole outline, and the NPU routes no signal over the macro. M1 to M7 carry the block's signals, M8 its inner straps and via pads, which are no pins, and M9 the supply straps, which are the VDD and VSS pins. The pins lie under the obstruction of their own layer, as OpenROAD writes an abstract and as its router and grid generator read one.
 
 Supply
 ------
 
-VDD and VSS are pins on M9: vertical straps of 0.62 um that end about 1.04 um inside the north and south edges, every 3.6 um, alternating between the nets, so each net repeats every 7.2 um. On run 13 (*views check*) there are 57 straps. In ``R0`` the first from the west edge is VSS at 2.88 um and the next VDD at 6.48 um, and in ``MY`` the first is VSS at 2.556 um and the next VDD at 6.156 um (strap centres). VSS also has two short pieces, the top pads of via stacks, of 0.31 x 1.669 um at x 156.441 um and 0.076 x 1.669 um at x 93.758 um, both from y 83.66 um. The M8 straps under the M9 straps run east to west, 0.08 um wide, alternating every 3.51 um, and are covered by the M8 obstruction.
+VDD and VSS are pins on M9: vertical straps of 0.62 um that end about 1.04 um inside the north and south edges, every 3.6 um, alternating between the nets, so each net repeats every 7.2 um. On release 1.1 (*views check*) there are 57 straps. In ``R0`` the first from the west edge is VSS at 2.88 um and the next VDD at 6.48 um, and in ``MY`` the first is VSS at 2.556 um and the next VDD at 6.156 um (strap centres). VSS also has two short pieces, the top pads of via stacks, of 0.31 x 1.669 um at x 156.441 um and 0.076 x 1.669 um at x 93.758 um, both from y 83.66 um. The M8 straps under the M9 straps run east to west, 0.08 um wide, alternating every 3.51 um, and are covered by the M8 obstruction.
 
 With the placement above, the straps of the copies do not share one phase of a 7.2 um grid, so no global M9 grid of the NPU can continue them. The NPU joins each copy from its Pad layer: horizontal Pad straps cross the copy, and V9 vias land wherever they cross the copy's M9 straps, which needs no alignment in x. In OpenROAD this is an instance grid of the copies with a connection from M9 to Pad (``define_pdn_grid -macro -instances``, ``add_pdn_connect -layers {M9 Pad}``). The NPU's own M8 and M9 straps stop at the macro's obstruction.
 
 =====================================================  ==========================================  ============
 figure                                                 value                                       source
 =====================================================  ==========================================  ============
-static IR drop inside the macro, VDD                   1.98%                                       sign-off ``ir``, run 13
-static IR drop inside the macro, VSS                   1.88%                                       sign-off ``ir``, run 13
+static IR drop inside the macro, VDD                   1.98%                                       sign-off ``ir``, 1.1
+static IR drop inside the macro, VSS                   1.88%                                       sign-off ``ir``, 1.1
 share of the 3% budget left to the NPU, VDD            1.02%                                       3% less the macro's drop
 share of the 3% budget left to the NPU, VSS            1.12%                                       3% less the macro's drop
-full-load power, standard cells, TT                    21.765 mW                                   ``make power-ratio``, run 13
-idle power, standard cells, TT                         1.419 mW                                    ``make power-ratio``, run 13
+full-load power, standard cells, TT                    21.476 mW                                   ``make power-ratio``, 1.1
+idle power, standard cells, TT                         1.421 mW                                    ``make power-ratio``, 1.1
 full-load power, SRAMs, as specified                   38 mW                                       ``doc/plan.rst``
-current per copy at full load, 0.7 V                   85.4 mA (59.765 mW / 0.7 V)
-current of eight copies                                683 mA
-power of the sign-off workload                         100.3 mW, 143 mA at 0.7 V                   sign-off ``power``, run 13
+current per copy at full load, 0.7 V                   85.0 mA (59.476 mW / 0.7 V)
+current of eight copies                                680 mA
+power of the sign-off workload                         100.2 mW, 143 mA at 0.7 V                   sign-off ``power``, 1.1
 =====================================================  ==========================================  ============
 
 The block's drop was taken with its M9 straps held at the supply, so the NPU's grid, bumps and vias down to the straps must stay within the share left to it. The NPU grid should be sized for the larger of the two power figures. At idle, with clocks running and no valid input, every unit's root clock gate is closed. ``runs/power.rst`` splits both figures into clock network, registers, logic and memories, and gives what each root gate clocks.
@@ -119,11 +124,11 @@ Clocks and timing
 ===========  ====================  ====================  ====================  ====================
 clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
 ===========  ====================  ====================  ====================  ====================
-``clk``      151.4 to 308.4 ps     98.5 to 184.3 ps      406.9 to 510.8 ps     230.3 to 296.4 ps
-``cfg_clk``  94.9 to 105.4 ps      58.7 to 65.7 ps       244.6 to 279.9 ps     131.8 to 147.5 ps
+``clk``      151.5 to 308.4 ps     98.5 to 184.3 ps      407.0 to 510.8 ps     230.3 to 296.5 ps
+``cfg_clk``  95.0 to 105.6 ps      58.8 to 65.8 ps       244.7 to 280.1 ps     131.9 to 147.6 ps
 ===========  ====================  ====================  ====================  ====================
 
-The insertion delays are the earliest and latest rising arrival at the block's sinks, and the output figures the range of the clock-to-output arcs into 10 fF, both for a transition of 20 ps at the clock pin (*views check*, run 13). The earliest sinks are the memory clock pins, which the block clocks about 100 ps ahead of its registers. The clock report of the routed layout at SS reads ``clk`` at its registers from 288 to 330 ps (303 ps on average) and at the memory clock pins from 169 to 212 ps, and ``cfg_clk`` at its registers from 114 to 117 ps (``make clock-report``, run 13).
+The insertion delays are the earliest and latest rising arrival at the block's sinks, and the output figures the range of the clock-to-output arcs into 10 fF, both for a transition of 20 ps at the clock pin (*views check*, release 1.1). The earliest sinks are the memory clock pins, which the block clocks about 100 ps ahead of its registers. The clock report of the routed layout at SS reads ``clk`` at its registers from 288 to 330 ps (303 ps on average) and at the memory clock pins from 169 to 212 ps, and ``cfg_clk`` at its registers from 115 to 118 ps (``make clock-report``, release 1.1).
 
 Port budgets are counted from the mean clock arrival at the port registers (``constraints/func.sdc``):
 
@@ -136,7 +141,7 @@ TREADYs of the input streams, output stream                        445 ps
 register port                                       1.6 ns         1.6 ns
 ==================================================  =============  =============
 
-The block met setup at SS by +42.4 ps and hold by +25.4 ps at SS and +9.5 ps at FF, over both modes (sign-off, run 13, ``runs/signoff.rst``). Flat timing of a copy inside the NPU, with both netlists and the block's SPEF, can read hold a few ps worse than the abstract, so the NPU should not spend the block's hold margin.
+The block met setup at SS by +42.3 ps and hold by +25.8 ps at SS and +9.6 ps at FF, over both modes (sign-off of release 1.1, ``runs/release-1.1.rst``). Flat timing of a copy inside the NPU, with both netlists and the block's SPEF, can read hold a few ps worse than the abstract, so the NPU should not spend the block's hold margin.
 
 Resets
 ------
@@ -162,7 +167,7 @@ header       ``chain``, chain number, scan input, scan output, flops (the shift 
 cell         instance name as in the netlist, cell, clock, kind (``inverting`` or ``lockup``)
 ===========  ======================================================================================
 
-ASAP7's scan flops have only QN, so each flop inverts (kind ``inverting``), and a chain is ``inverted`` when ``scan_out`` gives the complement of the bit shifted in after as many cycles as the chain has flops, ``true`` otherwise. Chain 0 starts with the ``cfg_clk`` flops and passes to ``clk`` through the lockup latch ``scan_lockup_0`` (kind ``lockup``), which is open while ``cfg_clk`` is low and adds no shift cycle. The other chains are on ``clk`` alone. The views check traces every chain through the netlist's buffers and inverters and compares its cells, clocks, length and polarity with the file. On run 13 (*views check*) chains 0 to 5 have 987 flops and are inverted, and chains 6 to 11 have 986 and are true. Chain 0 holds the 136 ``cfg_clk`` flops and 851 on ``clk``.
+ASAP7's scan flops have only QN, so each flop inverts (kind ``inverting``), and a chain is ``inverted`` when ``scan_out`` gives the complement of the bit shifted in after as many cycles as the chain has flops, ``true`` otherwise. Chain 0 starts with the ``cfg_clk`` flops and passes to ``clk`` through the lockup latch ``scan_lockup_0`` (kind ``lockup``), which is open while ``cfg_clk`` is low and adds no shift cycle. The other chains are on ``clk`` alone. The views check traces every chain through the netlist's buffers and inverters and compares its cells, clocks, length and polarity with the file. On release 1.1 (*views check*) chains 0 and 4 have 989 flops, chains 1 to 3 and 5 have 987, and these six are inverted; chains 6 to 11 have 986 and are true. Chain 0 holds the 138 ``cfg_clk`` flops and 851 on ``clk``. Release 1.0 has 987 flops in chains 0 and 4 and 136 ``cfg_clk`` flops.
 
 Estimates
 ---------

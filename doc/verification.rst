@@ -205,7 +205,9 @@ patch                                fault and first failure
                                      expected", after ``rst_n`` 2 ns before the edge that sets DONE.
 ===================================  ===========================================================================
 
-The twelve runs of the patched bench pass in Verilator, in ``make eco-bench`` and in the sign-off's bench check on ``build/eco1/source/design.json`` (21.8 s together there). The ``formats`` run with the flag sequence simulates 663 us, against 120 us without it, and took 2.4 to 3.3 s of wall time as the machine's load varied. At 2 lanes ``two_channels`` with the sequence takes 4.2 s, and the three fault runs 0.8, 0.9 and 2.8 s.
+The twelve runs of the patched bench pass in Verilator, in ``make eco-bench`` and in the sign-off's bench check on ``build/eco1/source/design.json``, which gave 13.1 s of RTL time together on a quiet machine (``--only design,bench,coverage,mutants``). The ``formats`` run with the flag sequence is the longest at 2.6 s. At 2 lanes ``two_channels`` with the sequence takes 4.8 s; ``make eco-bench-two-lanes`` runs outside the sign-off's bench, as the 2-lane runs of release 1.0 do.
+
+On the patched copy, coverage reaches 100% of lines and 99.8% of branches (99.6% on release 1.0), and the mutants check catches 27 of 30 and 18 of 20 in control logic, as on release 1.0, with the same five survivors (4, 5, 24, 96 and 107), none of them in the changed code. Both figures come from ``signoff run signoff/fpn_merge_eco1.toml --only lock,design,bench,coverage,mutants`` on the shortened bench with the patch, and again from the whole sign-off run of the ECO.
 
 Assertions in the RTL
 ---------------------

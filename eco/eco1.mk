@@ -54,6 +54,8 @@ eco-final: eco-layout
 	  sh -c '$(ECO_ENV) $(PNR) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 || { tail -20 $(ECO_LOGS)/final.log; exit 1; }; \
 	         $(CHECK_PNR_LOG) $(ECO_LOGS)/final.log'
 	@grep -h "^final\|^Design area" $(ECO_LOGS)/final.log
+	@grep -v -E "^ *(FILLER|DECAP|TAPCELL)" $(ECO_RESULTS)/final.v > $(ECO_RESULTS)/final_cells.v
+	@scripts/vt_share.sh $(ECO_RESULTS)/final_cells.v $(SLVT_MAX_PCT)
 
 eco-gds: eco-final
 	@$(STAGE) $(ECO)_gds $(ECO_STAMPS) $(ECO_RESULTS)/final.def flow/gds.py flow/closing.mk -- \

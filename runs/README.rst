@@ -28,7 +28,9 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
 Runs 3, 7, 8, 9, 10, 12 and 13 went through the whole sign-off (``signoff.rst``). Release 1.0.1
-changes the bench alone and rebuilt run 13 exactly (``gatesim_timeout.rst``). Run 7 is the first
+changes the bench alone and rebuilt run 13 exactly (``gatesim_timeout.rst``). Release 1.1 is ECO 1 on
+the routed database of run 13 (``eco1.rst``, ``release-1.1.rst``): setup +42.3 ps, hold +25.8 ps
+at SS and +9.6 ps at FF in sign-off, no router marker, 9,818 um2 of cells. Run 7 is the first
 on the RTL that copies the high-fanout registers of both fixed-latency paths (49,912
 synthesized cells against 46,917), so its outline is larger.
 

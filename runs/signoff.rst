@@ -277,3 +277,24 @@ run 13 and ``gatesim`` 24 of 24 in 1,653 s. ``gatesim_timeout.rst`` has the fail
 led to it, the cause and the run times before and after; ``runs/signoff.csv`` holds its
 figures.
 
+Release 1.1 (ECO 1 on run 13)
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` on a clean clone of ``e01f6f2`` ran both
+configurations on one build. The base gave ``SIGNOFF PASS fpn_merge: 28 passed`` with run
+13's figures, and the ECO configuration passed 29 checks and failed ``faults``, whose entries
+had no name::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        8 of 8 items passed
+  ERROR faults       0 of 1 items passed
+        error run: each [[fault]] needs a name, or a patch, of its own
+  SIGNOFF FAIL fpn_merge_eco1 (not signed off): 29 passed; failed: faults
+
+With the entries named, ``--only faults`` passed 3 of 3 on the same build, and the release
+run judged every check again (``release-1.1.rst``). ``eco1.rst`` has the figures before and
+after the ECO.
+

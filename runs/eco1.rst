@@ -143,5 +143,9 @@ What failed on the way
   signoff/fpn_merge_eco1.toml --only faults`` passed 3 of 3 on the same build, and the
   release run judged them again.
 
+The patched bench's ``formats`` run with the flag sequence took 597 s of CPU on the final
+netlist in the release run, above the bound of about 400 s that release 1.0.1 keeps for
+every run; it passed, and is listed as open.
+
 Not checked: the fill cells by the frozen check (see above); the DRC windows that no draw
 reached; the ECO's gates are not proved by a second, independent patch.

@@ -9,7 +9,8 @@ and ran both sign-off configurations and the own checks on both layouts. The com
 ``e01f6f2`` to ``f99c8ab`` change the ECO configuration's crossing entry and fault names,
 two make targets (``eco-picture``, ``eco-crossing-test``), the picture script, the crossing
 test's settings and records; no input of a layout stage changed, so the release run judged
-the same build.
+the same build. The commits after ``f99c8ab`` change documents and one report line of the
+ECO's final stage.
 
 Sign-off
 --------
@@ -23,11 +24,29 @@ the same run, ECO configuration                                ``SIGNOFF FAIL fp
                                                                failed: faults`` (unnamed entries)
 ``signoff run signoff/fpn_merge_eco1.toml --only faults``      3 of 3 passed
 on the same build, after the entries were named
-``signoff run signoff/fpn_merge_eco1.toml --release -j 12``    RELEASE_VERDICT
+``signoff run signoff/fpn_merge_eco1.toml --release -j 12``    ``SIGNOFF PASS fpn_merge_eco1: 31 passed``
 on the same build, checked out at ``f99c8ab``
 =============================================================  ==========================================
 
-RELEASE_LINES
+The release run applied the release bars with nothing open, compared the project with the
+lock (the released RTL and the limits), and found all 22 recorded figures within 2% of
+``runs/signoff.csv``. It took 48 minutes at ``-j 12``, the first half beside CI::
+
+  PASS  lock         1 of 1 items passed
+  PASS  crossings    8 of 8 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        8 of 8 items passed
+  PASS  faults       3 of 3 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS fpn_merge_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The longest gate-level run on the final netlist was ``formats`` with the flag sequence, at
+597 s of CPU, half of the 20-minute time-out. That is above the third that release 1.0.1
+set for every run (its longest took 251 s), and is listed below.
 
 ===============================  ====================  ====================
 figure                           release 1.0           release 1.1
@@ -88,6 +107,11 @@ Open items
 ----------
 
 - ``signoff/pending`` is empty.
+- The ``formats`` run with ``+flags=sequence`` simulates 663 us and took 597 s of CPU on the
+  final netlist in the release run, against the bound of about 400 s (a third of the
+  time-out) that release 1.0.1 keeps for every run. Splitting the sequence over two runs
+  (the three ``rst_n`` cuts into a second run) would bring each to about 350 s; it was not
+  done before this release.
 - The frozen check counts no fill cells, so the 118 fill and decap cells that the ECO took
   out are listed by the stage (``eco1_removed_fill.txt``) and not under the configuration's
   ``except``, which refuses them.

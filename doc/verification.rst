@@ -293,7 +293,7 @@ Known weaknesses
 ----------------
 
 - The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
-- The ``formats`` run with ``+flags=sequence`` of the patched bench simulates 663 us and took 597 s of CPU on the final netlist of release 1.1 in the release run, half of the gate-level time-out and above the third that the other runs keep. Its three ``rst_n`` cuts can move to a second run.
+- The ``formats`` run with ``+flags=sequence`` of the patched bench simulates 663 us and took 597 s of CPU on the final netlist of release 1.1 in the release run, half of the gate-level time-out and above the third that the other runs keep. Its three ``rst_n`` cuts are placed by the two polled levels that find the edge setting DONE, so moving the cuts to another run moves those levels too.
 - The flag sequence places ``rst_n`` against the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, as ``done_race`` does, and the RTL's outcome 2 ns before that edge is the only one that sets DONE under a reset. The interface allows both outcomes there, so a change that stops setting DONE in that cycle would pass, and finding E3 would then be covered by no run.
 - Mutant 5 (``merge_unit`` skip read at every pixel) is seen at the pins, because skip words after a freed half are taken a cycle later, but the interface fixes no time for taking them, so no run checks that cycle.
 - ``done_race`` meets the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, the one that its levels repeat; other phases reach that edge only by chance in the other runs.

@@ -109,9 +109,10 @@ Open items
 - ``signoff/pending`` is empty.
 - The ``formats`` run with ``+flags=sequence`` simulates 663 us and took 597 s of CPU on the
   final netlist in the release run, against the bound of about 400 s (a third of the
-  time-out) that release 1.0.1 keeps for every run. Splitting the sequence over two runs
-  (the three ``rst_n`` cuts into a second run) would bring each to about 350 s; it was not
-  done before this release.
+  time-out) that release 1.0.1 keeps for every run. The three ``rst_n`` cuts are placed by the
+  two polled levels that find the edge setting DONE, so moving the cuts to another run moves
+  those levels too; a shorter run needs a rework of the sequence, which was not done before
+  this release.
 - The frozen check counts no fill cells, so the 118 fill and decap cells that the ECO took
   out are listed by the stage (``eco1_removed_fill.txt``) and not under the configuration's
   ``except``, which refuses them.

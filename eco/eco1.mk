@@ -4,9 +4,11 @@ ECO_SOURCE = build/$(ECO)/source
 ECO_BUILD = build/$(DESIGN)_$(ECO)
 ECO_RESULTS = $(ECO_BUILD)/layout
 ECO_PATCHES = eco/$(ECO)_rtl.patch $(wildcard eco/$(ECO)_tb.patch)
-# the run of release 1.0 that also runs the flag sequence of the patched bench
+# the runs of release 1.0 that also run the flag sequence and the rst_n cuts of the patched bench
 ECO_FLAG_RUN = formats
 ECO_FLAG_ARGS = +flags=sequence
+ECO_CUT_RUN = done_race
+ECO_CUT_ARGS = +flags=cuts
 
 .PHONY: eco-picture eco-crossing-test eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-check-tests eco-bench eco-bench-two-lanes eco-fault-tests
 
@@ -18,8 +20,9 @@ $(ECO_SOURCE)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f 2>/dev/null) $(wi
 	@python3 -c 'import json, sys; root = sys.argv[1]; design = json.load(open("design.json")); \
 	  design["files"] = [f"{root}/{name}" for name in design["files"]]; design["inc"] = [f"{root}/{name}" for name in design["inc"]]; \
 	  design["bench"]["files"] = [f"{root}/{name}" for name in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"] = [f"{run} {sys.argv[3]}" if run == f"+test={sys.argv[2]}" else run for run in design["bench"]["plusargs"]]; \
-	  open(f"{root}/design.json", "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SOURCE) $(ECO_FLAG_RUN) $(ECO_FLAG_ARGS)
+	  added = {f"+test={sys.argv[2]}": sys.argv[3], f"+test={sys.argv[4]}": sys.argv[5]}; \
+	  design["bench"]["plusargs"] = [f"{run} {added[run]}" if run in added else run for run in design["bench"]["plusargs"]]; \
+	  open(f"{root}/design.json", "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SOURCE) $(ECO_FLAG_RUN) $(ECO_FLAG_ARGS) $(ECO_CUT_RUN) $(ECO_CUT_ARGS)
 	@echo "$(ECO) source: $(ECO_SOURCE), patched by $(ECO_PATCHES)"
 
 eco-source: $(ECO_SOURCE)/rtl/files.f
@@ -85,19 +88,21 @@ eco-bench: eco-source
 	  | xargs -0 $(ECO_BENCH)
 
 eco-bench-two-lanes: eco-source
-	BENCH_LANES=2 $(ECO_BENCH) $(foreach run,$(TWO_LANE_RUNS),"+test=$(run) +cases=tests/cases/two_lanes +lanes=2$(if $(filter two_channels,$(run)), $(ECO_FLAG_ARGS))")
+	BENCH_LANES=2 $(ECO_BENCH) $(foreach run,$(TWO_LANE_RUNS),"+test=$(run) +cases=tests/cases/two_lanes +lanes=2$(if $(filter two_channels,$(run)), $(ECO_FLAG_ARGS) +flag_cuts)")
 
 # each fault puts back the fault of one finding of the ECO review, and the flag run must fail on it
 ECO_FAULT_RUN = "+test=$(ECO_FLAG_RUN) $(ECO_FLAG_ARGS)"
 ECO_FAULT_LOG = logs/test=$(ECO_FLAG_RUN),$(subst +,,$(ECO_FLAG_ARGS)).log
+ECO_CUT_FAULT_RUN = "+test=$(ECO_CUT_RUN) $(ECO_CUT_ARGS)"
+ECO_CUT_FAULT_LOG = logs/test=$(ECO_CUT_RUN),$(subst +,,$(ECO_CUT_ARGS)).log
 
 eco-fault-tests: eco-source
 	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e1_clear_at_launch.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
 	grep -q "^reason: flags: STATUS 00000062 at the end of level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected" build/$(ECO)/tb_eco1_e1_clear_at_launch/$(ECO_FAULT_LOG)
 	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e2_flags_from_start.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
 	grep -q "^reason: flags: STATUS 00000003 while a level runs, MERGE_SAT 1 SMOOTH_SAT 0 of the last level that set DONE" build/$(ECO)/tb_eco1_e2_flags_from_start/$(ECO_FAULT_LOG)
-	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e3_clk_flag_reset.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
-	grep -q "^reason: flags: STATUS 00000002 at the end of level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected" build/$(ECO)/tb_eco1_e3_clk_flag_reset/$(ECO_FAULT_LOG)
+	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e3_clk_flag_reset.patch $(ECO_BENCH) $(ECO_CUT_FAULT_RUN)
+	grep -q "^reason: flags: STATUS 00000002 at the end of level 0 of tests/cases/done_race, the model's MERGE_SAT 1 SMOOTH_SAT 1 expected" build/$(ECO)/tb_eco1_e3_clk_flag_reset/$(ECO_CUT_FAULT_LOG)
 
 # release 1.1's views, from the changed database
 eco-views: eco-gds

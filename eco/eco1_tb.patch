@@ -1,6 +1,6 @@
 diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
---- a/tb/fpn_merge_tb.sv	2026-12-23 03:12:35.881887615 +0000
-+++ b/tb/fpn_merge_tb.sv	2026-12-23 03:12:35.885209133 +0000
+--- a/tb/fpn_merge_tb.sv	2026-12-23 06:51:42.115425349 +0000
++++ b/tb/fpn_merge_tb.sv	2026-12-23 06:54:03.632848801 +0000
 @@ -66,6 +66,7 @@
    logic [31:0] cfg_wdata = 32'h0;
    logic cfg_ack;
@@ -26,7 +26,27 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
      for (int r = 0; r < 5; r++) begin
        cfg_write(param_addr(r), level_reg[lv][r]);
      end
-@@ -1790,6 +1792,489 @@
+@@ -1549,6 +1551,10 @@
+   int race_start_edge = 0;
+   longint race_start_ps = 0;
+ 
++  // the edge that sets DONE and the last output word after START, as done_race found them
++  int race_set_edge = -1;
++  longint race_last_word_ps = -1;
++
+   function automatic longint time_ps(input realtime t);
+     return longint'($rtoi(t * 1000.0 + 0.5));
+   endfunction
+@@ -1747,6 +1753,8 @@
+     end
+     $display("done_race: DONE is set at cfg_clk edge %0d after START, last output word %0d ps after START",
+              set_edge, first_word);
++    race_set_edge = set_edge;
++    race_last_word_ps = first_word;
+     $display("done_race: write %s: STATUS %08h, then %08h", place, data[3], status);
+     clear_done(32'h0);
+     if (stop_requested) return;
+@@ -1790,6 +1798,512 @@
      clear_done(32'h0);
    endtask
  
@@ -374,16 +394,65 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +    watch_progress = 1'b0;
 +  endtask
 +
++  // rst_n across the end of a level of the present case, with DONE clear at START so that the outcome
++  // shows: before its last output word (phase 0), 1.5 and 0.5 cfg_clk cycles before the edge that sets
++  // DONE (phases 1 and 2), from that edge and word as polled levels of the case found them
++  task automatic flags_cuts(input int set_edge, input longint last_word_ps, input bit [2:0] phases);
++    logic [31:0] status;
++    realtime last_time;
++    realtime set_time;
++    realtime cut_time;
++    string what;
++    for (int phase = 0; phase < 3 && !stop_requested; phase++) begin
++      if (!phases[phase]) continue;
++      cfg_write(ADDR_STATUS, STATUS_DONE);
++      new_pass();
++      race_start();
++      last_time = (race_start_ps + last_word_ps) / 1000.0;
++      set_time = cfg_edge_time(race_start_edge + set_edge);
++      case (phase)
++        0: cut_time = last_time - 1.5 * period_ns;
++        1: cut_time = set_time - 1.5 * CFG_PERIOD_NS;
++        default: cut_time = set_time - 0.5 * CFG_PERIOD_NS;
++      endcase
++      if (phase == 0) begin
++        what = "rst_n before the last output word";
++      end else begin
++        what = $sformatf("rst_n %0.1f ns before the edge that sets DONE", set_time - cut_time);
++      end
++      if (phase > 0 && cut_time <= last_time) begin
++        flags_unplaced($sformatf("%s comes before the last output word", what));
++        return;
++      end
++      flags_cut(cut_time, status, what);
++      if (stop_requested) return;
++      if (phase > 0 && time_ps(last_output_time) - race_start_ps != last_word_ps) begin
++        flags_unplaced($sformatf("%s: the last output word came at another time after START than in the polled levels", what));
++      end
++
++      // before the last output word the level cannot end, later it ends with DONE or leaves STATUS as it was
++      if (phase == 0) begin
++        flags_expect(status, 32'h0, {"first read after ", what});
++        if (merged_count + smooth_count >= merged_total + smooth_total) begin
++          flags_unplaced("every output word was taken before rst_n");
++        end
++      end else if (status !== 32'h0 && status !== STATUS_DONE) begin
++        fail($sformatf("flags: STATUS %08h after %s, DONE alone or nothing expected", status, what));
++      end
++      if (status[1]) begin
++        $display("flags: %s: DONE set", what);
++      end else begin
++        $display("flags: %s: DONE not set", what);
++      end
++    end
++  endtask
++
 +  task automatic run_flag_sequence();
 +    logic [31:0] status;
 +    int last_busy [2];
 +    int first_idle [2];
 +    longint last_word [2];
 +    longint first_word [2];
-+    realtime last_time;
-+    realtime set_time;
-+    realtime cut_time;
-+    string what;
 +
 +    // from DONE and both flags at 0, with a STATUS read in the first cycle after cfg_rst_n
 +    flags_pulse_cfg_reset(status, "flags: cfg_rst_n before the flag levels");
@@ -439,50 +508,15 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +    wait_level_end(0, 32'h0, 1'b1);
 +    if (stop_requested) return;
 +
-+    // rst_n across the end of a merge clamp level, with DONE clear at START so that the outcome shows
-+    flags_use_level(FLAG_MERGE);
-+    for (int phase = 0; phase < 3 && !stop_requested; phase++) begin
-+      cfg_write(ADDR_STATUS, STATUS_DONE);
-+      new_pass();
-+      race_start();
-+      last_time = (race_start_ps + flags_last_word_ps) / 1000.0;
-+      set_time = cfg_edge_time(race_start_edge + flags_set_edge);
-+      case (phase)
-+        0: cut_time = last_time - 1.5 * period_ns;
-+        1: cut_time = set_time - 1.5 * CFG_PERIOD_NS;
-+        default: cut_time = set_time - 0.5 * CFG_PERIOD_NS;
-+      endcase
-+      if (phase == 0) begin
-+        what = "rst_n before the last output word";
-+      end else begin
-+        what = $sformatf("rst_n %0.1f ns before the edge that sets DONE", set_time - cut_time);
-+      end
-+      if (phase > 0 && cut_time <= last_time) begin
-+        flags_unplaced($sformatf("%s comes before the last output word", what));
-+        return;
-+      end
-+      flags_cut(cut_time, status, what);
-+      if (stop_requested) return;
-+      flags_check_timing(what, phase > 0);
-+
-+      // before the last output word the level cannot end, later it ends with DONE or leaves STATUS as it was
-+      if (phase == 0) begin
-+        flags_expect(status, 32'h0, {"first read after ", what});
-+        if (merged_count + smooth_count >= merged_total + smooth_total) begin
-+          flags_unplaced("every output word was taken before rst_n");
-+        end
-+      end else if (status !== 32'h0 && status !== STATUS_DONE) begin
-+        fail($sformatf("flags: STATUS %08h after %s, DONE alone or nothing expected", status, what));
-+      end
-+      if (status[1]) begin
-+        $display("flags: %s: DONE set", what);
-+      end else begin
-+        $display("flags: %s: DONE not set", what);
-+      end
++    // rst_n across the end of a merge clamp level, at 2 lanes; the bench of the sign-off cuts done_race's levels
++    if ($test$plusargs("flag_cuts")) begin
++      flags_use_level(FLAG_MERGE);
++      flags_cuts(flags_set_edge, flags_last_word_ps, 3'b111);
 +    end
 +    if (stop_requested) return;
 +
 +    // writes to STATUS leave both flags
++    cfg_read(ADDR_STATUS, status);
 +    cfg_write(ADDR_STATUS, 32'h7C);
 +    cfg_expect(ADDR_STATUS, status, "flags: after a write of 1 to bits 2 to 6");
 +    cfg_write(ADDR_STATUS, STATUS_DONE);
@@ -495,6 +529,15 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +    int run_merged;
 +    int run_smoothed;
 +    if ($value$plusargs("flags=%s", flag_run)) begin
++      if (flag_run == "cuts") begin
++        if (race_set_edge < 0) begin
++          fail("flags: +flags=cuts needs the edge that done_race finds");
++          return;
++        end
++        flags_cuts(race_set_edge, race_last_word_ps, 3'b101);
++        if (!stop_requested) flags_finish();
++        return;
++      end
 +      if (flag_run != "sequence") begin
 +        fail($sformatf("unknown flag run %s", flag_run));
 +        return;
@@ -516,7 +559,7 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
    // test sequence
    initial begin
      int seed;
-@@ -1823,6 +2308,7 @@
+@@ -1823,6 +2337,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      if (!stop_requested) load_case();
@@ -524,7 +567,7 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
      if (!stop_requested) power_on();
      if (!stop_requested && test_name == "two_channels") cross_check_weights();
      if (!stop_requested) begin
-@@ -1835,6 +2321,7 @@
+@@ -1835,6 +2350,7 @@
          default: run_levels(32'h0);
        endcase
      end
@@ -532,10 +575,9 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
      if (!stop_requested) begin
        $display("%s: %0d merged and %0d smoothed words checked, %0d cycles", test_name, merged_total, smooth_total, cycle);
        verdict_ready = 1'b1;
-Only in b/tb: fpn_merge_tb.sv.orig
 diff -ru a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-23 03:12:35.882183730 +0000
-+++ b/tb/run.sh	2026-12-23 03:12:35.885331443 +0000
+--- a/tb/run.sh	2026-12-23 06:51:42.115511551 +0000
++++ b/tb/run.sh	2026-12-23 06:51:42.118596466 +0000
 @@ -1,6 +1,9 @@
  #!/bin/sh
  set -e

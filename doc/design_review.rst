@@ -79,10 +79,12 @@ E2    medium    DONE stays set across a START. With the flags read as 0      The
                 from the START's acknowledge, STATUS showed DONE = 1 beside  DONE and hold until the next DONE or                cycle from START to DONE and a
                 flags of no level, and a START ignored under ``rst_n``       ``cfg_rst_n``.                                      START under ``rst_n`` (same run);
                 erased the previous level's flags.                                                                               fault ``eco1_e2_flags_from_start``
-E3    medium    With a reset on the ``clk`` flags, ``rst_n`` in the last     The ``clk`` flags take no reset. Their only clear   ``rst_n`` across the end of a
-                ``cfg_clk`` cycles of a level, after ``running`` fell and    is ``level_start``.                                 clipping level at three phases
-                before DONE was set, cleared the flags under a DONE that                                                         (same run); fault
-                was then set.                                                                                                    ``eco1_e3_clk_flag_reset``
+E3    medium    With a reset on the ``clk`` flags, ``rst_n`` in the last     The ``clk`` flags take no reset. Their only clear   ``rst_n`` after DONE (same run)
+                ``cfg_clk`` cycles of a level, after ``running`` fell and    is ``level_start``.                                 and across the end of a clipping
+                before DONE was set, cleared the flags under a DONE that                                                         level (run ``done_race`` with
+                was then set.                                                                                                    ``+flags=cuts``; three phases at
+                                                                                                                                 2 lanes); fault
+                                                                                                                                 ``eco1_e3_clk_flag_reset``
 ====  ========  ===========================================================  ==================================================  ===================================
 
 Checked and found to hold: ``running`` falls at least 190 ``clk`` cycles after the last requantization, so the copy at DONE is safe; ``in_image`` gates every output byte of both units, column -1 of strip 0, surplus strips and the unused 2-lane columns included; merge stage 7 is 675 ps with 170 ps of slack, and the largest register fanout in the touched stages is 17 of 24.

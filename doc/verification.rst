@@ -126,7 +126,7 @@ The three runs pass in Verilator (1.0, 0.9 and 1.0 s) and in the simulator. They
 Saturation flags (ECO 1)
 ------------------------
 
-The bench of release 1.1 is the bench above with ``eco/eco1_tb.patch``, which ``make eco-source`` applies to the copy in ``build/eco1/source`` together with the RTL patch. ``tb/`` itself stays as released, so that release 1.0 keeps its own bench. ``make eco-bench`` runs the patched bench on the patched copy with the runs of ``build/eco1/source/design.json``, which are the twelve runs above with ``+flags=sequence`` added to ``formats``. ``make eco-bench-two-lanes`` runs the three 2-lane runs on a 2-lane copy of the patched RTL, with the flag sequence added to ``two_channels``.
+The bench of release 1.1 is the bench above with ``eco/eco1_tb.patch``, which ``make eco-source`` applies to the copy in ``build/eco1/source`` together with the RTL patch. ``tb/`` itself stays as released, so that release 1.0 keeps its own bench. ``make eco-bench`` runs the patched bench on the patched copy with the runs of ``build/eco1/source/design.json``, which are the twelve runs above with ``+flags=sequence`` added to ``formats`` and ``+flags=cuts`` added to ``done_race``. ``make eco-bench-two-lanes`` runs the three 2-lane runs on a 2-lane copy of the patched RTL, with the flag sequence and its three ``rst_n`` cuts (``+flag_cuts``) added to ``two_channels``.
 
 Flag monitor
 ~~~~~~~~~~~~
@@ -171,24 +171,26 @@ level    flags         data
 #. Level 1 with DONE still set, read at every odd edge. The two levels must give their output words at the same times after START, and their reads must agree on one edge that sets DONE (edge 22,030 after START, 144 ns after the last output word); otherwise the run fails with "a reset cannot be placed". Between them every ``cfg_clk`` cycle from START to DONE is read: DONE reads 1 throughout, the flags are those of level 0 up to the edge that sets DONE and those of level 1 from the next, and both bits change at that edge.
 #. ``rst_n`` after DONE, a START written while it is asserted, and a STATUS read presented at its release: DONE and ``0x40`` are kept and BUSY stays 0.
 #. Level 2 started with DONE set, ``cfg_rst_n`` in mid-level with a STATUS read at its release (BUSY 1, DONE and the flags 0), then DONE with ``0x00``.
-#. Level 0 three times with DONE cleared before START, cut by ``rst_n`` at the places in the table below, each followed by a STATUS read at the release of ``rst_n``.
+#. At 2 lanes only (``+flag_cuts``), level 0 three times with DONE cleared before START, cut by ``rst_n`` at the places in the table below, each followed by a STATUS read at the release of ``rst_n``.
 #. A write of 1 to STATUS bits 2 to 6, which changes nothing, and a write that clears DONE, which leaves the flags.
 
-Levels 0 and 1 give a clamping level followed by a clean one in the merge, levels 1 and 2 in the smoothing (finding E1), steps 2 to 4 cover finding E2, and steps 4 and 6 finding E3. Between the last output word and the edge that sets DONE the outcome depends on where the synchronized reset falls against that edge, which the pins do not show, so the bench accepts DONE set with the level's flags or DONE and both flags unchanged, and fails on anything else. The RTL gives these outcomes:
+In the sign-off's bench the cuts run in ``done_race`` instead (``+flags=cuts``). After its three levels, which find the edge that sets DONE and the time of the last output word for its own case, the case's level runs twice more with DONE cleared before START, cut by ``rst_n`` 1.5 ``clk`` cycles before the last output word and 2 ns (half a ``cfg_clk`` cycle) before the edge that sets DONE. Every level of that case clamps in both arrays, so the flags there read ``0x60``. With all seven levels in ``formats`` the run took 597 s of CPU on the final netlist in the release run of 1.1, half of the gate-level time-out. Split so, ``formats`` simulates 392 us and ``done_race`` 448 us.
+
+Levels 0 and 1 give a clamping level followed by a clean one in the merge, levels 1 and 2 in the smoothing (finding E1), steps 2 to 4 cover finding E2, and step 4 and the cuts finding E3. Between the last output word and the edge that sets DONE the outcome depends on where the synchronized reset falls against that edge, which the pins do not show, so the bench accepts DONE set with the level's flags or DONE and both flags unchanged, and fails on anything else. The RTL gives these outcomes:
 
 =================================================  =========================================
 ``rst_n`` asserted                                  outcome in the RTL
 =================================================  =========================================
 1.5 ``clk`` cycles before the last output word      DONE not set, flags kept (required)
-6 ns before the edge that sets DONE                 DONE not set, flags kept
-2 ns before the edge that sets DONE                 DONE set with the level's ``0x20``
+6 ns before the edge that sets DONE (2 lanes)       DONE not set, flags kept
+2 ns before the edge that sets DONE                 DONE set with the level's flags
 after DONE                                          DONE and flags kept (required)
 =================================================  =========================================
 
 Fault tests
 ~~~~~~~~~~~
 
-``make eco-fault-tests`` puts the fault of each review finding back into a copy of the patched RTL (``BENCH_PATCH`` on top of ``build/eco1/source``) and requires the flag run to fail with its own reason. The patches in ``tests/faults/`` also apply to ``build/eco1/source`` with ``patch -p1``.
+``make eco-fault-tests`` puts the fault of each review finding back into a copy of the patched RTL (``BENCH_PATCH`` on top of ``build/eco1/source``) and requires the flag run (``formats`` for E1 and E2, ``done_race`` with its cuts for E3) to fail with its own reason. The patches in ``tests/faults/`` also apply to ``build/eco1/source`` with ``patch -p1``.
 
 ===================================  ===========================================================================
 patch                                fault and first failure
@@ -205,9 +207,9 @@ patch                                fault and first failure
                                      expected", after ``rst_n`` 2 ns before the edge that sets DONE.
 ===================================  ===========================================================================
 
-The twelve runs of the patched bench pass in Verilator, in ``make eco-bench`` and in the sign-off's bench check on ``build/eco1/source/design.json``, which gave 13.1 s of RTL time together on a quiet machine (``--only design,bench,coverage,mutants``). The ``formats`` run with the flag sequence is the longest at 2.6 s. At 2 lanes ``two_channels`` with the sequence takes 4.8 s; ``make eco-bench-two-lanes`` runs outside the sign-off's bench, as the 2-lane runs of release 1.0 do.
+The twelve runs of the patched bench pass in Verilator, in ``make eco-bench`` and in the sign-off's bench check on ``build/eco1/source/design.json``, which gave 18.2 s of RTL time together in the release run of 1.1.1 at ``-j 12``. The longest are ``formats`` with the flag sequence (2.5 s) and ``done_race`` with the cuts (2.0 s). At 2 lanes ``two_channels`` with the sequence and its cuts takes 4.4 s; ``make eco-bench-two-lanes`` runs outside the sign-off's bench, as the 2-lane runs of release 1.0 do.
 
-On the patched copy, coverage reaches 100% of lines and 99.8% of branches (99.6% on release 1.0), and the mutants check catches 27 of 30 and 18 of 20 in control logic, as on release 1.0, with the same five survivors (4, 5, 24, 96 and 107), none of them in the changed code. Both figures come from ``signoff run signoff/fpn_merge_eco1.toml --only lock,design,bench,coverage,mutants`` on the shortened bench with the patch, and again from the whole sign-off run of the ECO.
+On the patched copy, coverage reaches 100% of lines and 99.8% of branches (99.6% on release 1.0), and the mutants check catches 27 of 30 and 18 of 20 in control logic, as on release 1.0, with the same five survivors (4, 5, 24, 96 and 107), none of them in the changed code. Both figures come from the release run of 1.1.1 and, with the flag sequence still in one run, from ``--only lock,design,bench,coverage,mutants`` and the whole sign-off run of 1.1.
 
 Assertions in the RTL
 ---------------------
@@ -293,7 +295,7 @@ Known weaknesses
 ----------------
 
 - The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
-- The ``formats`` run with ``+flags=sequence`` of the patched bench simulates 663 us and took 597 s of CPU on the final netlist of release 1.1 in the release run, half of the gate-level time-out and above the third that the other runs keep. Its three ``rst_n`` cuts are placed by the two polled levels that find the edge setting DONE, so moving the cuts to another run moves those levels too.
+- The sign-off's bench cuts a level by ``rst_n`` at two places only, before the last output word and 2 ns before the edge that sets DONE; the cut 6 ns before that edge runs at 2 lanes alone, outside the sign-off.
 - The flag sequence places ``rst_n`` against the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, as ``done_race`` does, and the RTL's outcome 2 ns before that edge is the only one that sets DONE under a reset. The interface allows both outcomes there, so a change that stops setting DONE in that cycle would pass, and finding E3 would then be covered by no run.
 - Mutant 5 (``merge_unit`` skip read at every pixel) is seen at the pins, because skip words after a freed half are taken a cycle later, but the interface fixes no time for taking them, so no run checks that cycle.
 - ``done_race`` meets the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, the one that its levels repeat; other phases reach that edge only by chance in the other runs.

@@ -144,8 +144,9 @@ What failed on the way
   release run judged them again.
 
 The patched bench's ``formats`` run with the flag sequence took 597 s of CPU on the final
-netlist in the release run, above the bound of about 400 s that release 1.0.1 keeps for
-every run; it passed, and is listed as open.
+netlist in the release run of 1.1, above the bound of about 400 s that release 1.0.1 keeps
+for every run. Release 1.1.1 moves two of its ``rst_n`` cuts to ``done_race``, whose longest
+final-netlist run then took 380 s (``release-1.1.rst``).
 
 Not checked: the fill cells by the frozen check (see above); the DRC windows that no draw
 reached; the ECO's gates are not proved by a second, independent patch.

@@ -109,10 +109,7 @@ Open items
 - ``signoff/pending`` is empty.
 - The ``formats`` run with ``+flags=sequence`` simulates 663 us and took 597 s of CPU on the
   final netlist in the release run, against the bound of about 400 s (a third of the
-  time-out) that release 1.0.1 keeps for every run. The three ``rst_n`` cuts are placed by the
-  two polled levels that find the edge setting DONE, so moving the cuts to another run moves
-  those levels too; a shorter run needs a rework of the sequence, which was not done before
-  this release.
+  time-out) that release 1.0.1 keeps for every run. Release 1.1.1 closes it (below).
 - The frozen check counts no fill cells, so the 118 fill and decap cells that the ECO took
   out are listed by the stage (``eco1_removed_fill.txt``) and not under the configuration's
   ``except``, which refuses them.
@@ -130,3 +127,22 @@ Open items
   paths, IR drop and full-load current are estimates.
 - ``make crossing-test`` and ``make eco-crossing-test`` need a routed layout and are not in
   CI; ``make eco-check-tests`` needs both netlists and is not in CI either.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit ``71f3dfe``. It changes ``eco/eco1_tb.patch`` and ``eco/eco1.mk``
+alone: the three ``rst_n`` cuts of the flag sequence became a task of their own, and the
+sign-off's bench runs two of them in ``done_race`` (``+flags=cuts``), at the edge that sets
+DONE and the last output word that its polled levels find, while the 2-lane run keeps all
+three (``+flag_cuts``). ``formats`` with the sequence now simulates 392 us (663 before) and
+``done_race`` with the cuts 448 us (270). The layout and views are those of release 1.1.
+
+``signoff run signoff/fpn_merge_eco1.toml --release -j 12`` on the same clean build, checked
+out at ``71f3dfe`` after ``make eco-source``, gave ``SIGNOFF PASS fpn_merge_eco1: 31 passed``
+in 38 minutes, record 22 of 22 and faults 3 of 3 (E3 now fails ``done_race``). The slowest
+final-netlist runs took 380 s (``done_race`` with the cuts) and 352 s (``formats`` with the
+sequence) of CPU, about a third of the 20-minute time-out. Coverage and mutants are those of
+1.1. ``make eco-bench``, ``make eco-fault-tests`` and ``make eco-bench-two-lanes`` passed
+on the same commit.
+

@@ -170,6 +170,13 @@ check-tests:
 	grep -q "^reason: merged word 0 " "build/tb_lanes_2/logs/test=odd_height,cases=tests_cases_two_lanes_bad,lanes=2.log"
 	scripts/expect_failure.sh env BENCH_PATCH=tests/cases/done_race_bad/clear_wins.patch tb/run.sh done_race
 	grep -q "^reason: done_race: write at the edge that sets DONE: STATUS 00000000" build/tb_clear_wins/logs/test=done_race.log
+	rm -f build/tb_done_set_two_cycles/logs/test=done_race.log build/tb_done_clear_late/logs/test=done_race.log
+	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/done_set_two_cycles.patch tb/run.sh done_race
+	grep -q "^reason: done_race: write one edge after the edge that sets DONE: STATUS 00000002 two edges later, 00000000 expected" \
+	  build/tb_done_set_two_cycles/logs/test=done_race.log
+	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/done_clear_late.patch tb/run.sh done_race
+	grep -q "^reason: done_race: write at the edge that sets DONE: STATUS 00000000 two edges later, 00000002 expected" \
+	  build/tb_done_clear_late/logs/test=done_race.log
 	scripts/expect_failure.sh tb/run.sh "+test=done_race +ready_pct=30"
 	grep -q "^reason: done_race: the write cannot be placed" "build/tb/logs/test=done_race,ready_pct=30.log"
 

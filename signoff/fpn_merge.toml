@@ -69,3 +69,14 @@ reason = "start request of the run handshake, taken into clk by u_cfg.u_request_
 scheme = "qualified"
 from = ["u_cfg.launch_channels", "u_cfg.launch_height", "u_cfg.launch_width", "u_cfg.launch_strips", "u_cfg.launch_coarse_enable", "u_cfg.launch_coarse_shift"]
 reason = "the launch copy of the run parameters is held while the start toggle crosses and is copied into clk registers after its synchronizer"
+
+# each fault of the STATUS write against the setting of DONE fails done_race: a setting that
+# lasts two cycles at the write one edge later, a clear that lands one edge late at the write
+# that meets the setting
+[[fault]]
+patch = "tests/faults/done_set_two_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/done_clear_late.patch"
+fails = "bench"

@@ -1540,7 +1540,7 @@ module fpn_merge_tb;
 
   // done_race: both clocks repeat their pattern every common multiple of their periods, so a
   // level started at such a time runs in the same cycles every time. The first two levels find
-  // the edge that sets DONE, and the third writes DONE at that edge.
+  // the edge that sets DONE, and the next three write DONE at that edge and one and two edges later.
   localparam longint RACE_REPEAT_LIMIT_PS = 100_000_000;
   localparam int RACE_POLL_LIMIT = 200000;
 
@@ -1751,12 +1751,31 @@ module fpn_merge_tb;
     clear_done(32'h0);
     if (stop_requested) return;
 
-    // level 3: the write at the edge that sets DONE
-    place = "at the edge that sets DONE";
+    // levels 3 to 5: the write at the edge that sets DONE, and one and two edges later
+    for (int offset = 0; offset <= 2 && !stop_requested; offset++) begin
+      race_write_after_set(set_edge, offset, first_word);
+    end
+  endtask
+
+  // a level with a write of DONE at the given edge after the one that sets it, and reads two
+  // edges before and after the write
+  task automatic race_write_after_set(input int set_edge, input int offset, input longint first_word);
+    longint this_word;
+    logic [31:0] data [4];
+    logic [31:0] status;
+    logic [31:0] expected;
+    string place;
+
+    case (offset)
+      0: place = "at the edge that sets DONE";
+      1: place = "one edge after the edge that sets DONE";
+      default: place = "two edges after the edge that sets DONE";
+    endcase
+    expected = offset == 0 ? STATUS_DONE : 32'h0;
     new_pass();
     race_start();
     if (stop_requested) return;
-    race_requests(set_edge - 2, '{1'b0, 1'b1, 1'b0, 1'b0}, 3, data);
+    race_requests(set_edge + offset - 2, '{1'b0, 1'b1, 1'b0, 1'b0}, 3, data);
     if (stop_requested) return;
     repeat (4) @(posedge cfg_clk);
     cfg_read(ADDR_STATUS, status);
@@ -1779,15 +1798,15 @@ module fpn_merge_tb;
       return;
     end
 
-    // the outcome that the interface states
-    if (data[2] !== STATUS_DONE) begin
-      fail($sformatf("done_race: write %s: STATUS %08h two edges later, DONE 1 expected", place, data[2]));
+    // the outcome that the interface states: DONE stays set only where the write meets its setting
+    if (data[2] !== expected) begin
+      fail($sformatf("done_race: write %s: STATUS %08h two edges later, %08h expected", place, data[2], expected));
     end
-    if (status !== STATUS_DONE) begin
-      fail($sformatf("done_race: write %s: STATUS %08h at the end of the level, DONE 1 expected", place, status));
+    if (status !== expected) begin
+      fail($sformatf("done_race: write %s: STATUS %08h at the end of the level, %08h expected", place, status, expected));
     end
     $display("done_race: write %s: STATUS %08h, then %08h", place, data[2], status);
-    clear_done(32'h0);
+    if (offset == 0) clear_done(32'h0);
   endtask
 
   // test sequence

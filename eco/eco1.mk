@@ -7,22 +7,16 @@ ECO_PATCHES = eco/$(ECO)_rtl.patch $(wildcard eco/$(ECO)_tb.patch)
 # the runs of release 1.0 that also run the flag sequence and the rst_n cuts of the patched bench
 ECO_FLAG_RUN = formats
 ECO_FLAG_ARGS = +flags=sequence
-ECO_CUT_RUN = done_race
-ECO_CUT_ARGS = +flags=cuts
+ECO_RUN_ARGS = $(ECO_FLAG_RUN)=$(ECO_FLAG_ARGS) done_race=+flags=cut_2ns odd_height=+flags=cut_6ns two_channels=+flags=cut_last_word
 
 .PHONY: eco-picture eco-crossing-test eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-check-tests eco-bench eco-bench-two-lanes eco-fault-tests
 
-$(ECO_SOURCE)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f 2>/dev/null) $(wildcard tb/*.sv tb/*.f) design.json $(ECO_PATCHES) eco/eco1.mk
+$(ECO_SOURCE)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f 2>/dev/null) $(wildcard tb/*.sv tb/*.f) design.json $(ECO_PATCHES) eco/eco1.mk scripts/eco_design.py
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	@cp -r rtl tb $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
-	@python3 -c 'import json, sys; root = sys.argv[1]; design = json.load(open("design.json")); \
-	  design["files"] = [f"{root}/{name}" for name in design["files"]]; design["inc"] = [f"{root}/{name}" for name in design["inc"]]; \
-	  design["bench"]["files"] = [f"{root}/{name}" for name in design["bench"]["files"]]; \
-	  added = {f"+test={sys.argv[2]}": sys.argv[3], f"+test={sys.argv[4]}": sys.argv[5]}; \
-	  design["bench"]["plusargs"] = [f"{run} {added[run]}" if run in added else run for run in design["bench"]["plusargs"]]; \
-	  open(f"{root}/design.json", "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SOURCE) $(ECO_FLAG_RUN) $(ECO_FLAG_ARGS) $(ECO_CUT_RUN) $(ECO_CUT_ARGS)
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || { rm -rf $(ECO_SOURCE); exit 1; }; done
+	@python3 scripts/eco_design.py $(ECO_SOURCE) $(ECO_RUN_ARGS) || { rm -rf $(ECO_SOURCE); exit 1; }
 	@echo "$(ECO) source: $(ECO_SOURCE), patched by $(ECO_PATCHES)"
 
 eco-source: $(ECO_SOURCE)/rtl/files.f
@@ -90,19 +84,25 @@ eco-bench: eco-source
 eco-bench-two-lanes: eco-source
 	BENCH_LANES=2 $(ECO_BENCH) $(foreach run,$(TWO_LANE_RUNS),"+test=$(run) +cases=tests/cases/two_lanes +lanes=2$(if $(filter two_channels,$(run)), $(ECO_FLAG_ARGS) +flag_cuts)")
 
-# each fault puts back the fault of one finding of the ECO review, and the flag run must fail on it
-ECO_FAULT_RUN = "+test=$(ECO_FLAG_RUN) $(ECO_FLAG_ARGS)"
-ECO_FAULT_LOG = logs/test=$(ECO_FLAG_RUN),$(subst +,,$(ECO_FLAG_ARGS)).log
-ECO_CUT_FAULT_RUN = "+test=$(ECO_CUT_RUN) $(ECO_CUT_ARGS)"
-ECO_CUT_FAULT_LOG = logs/test=$(ECO_CUT_RUN),$(subst +,,$(ECO_CUT_ARGS)).log
+# each fault puts back the fault of one finding of the ECO review, or moves the outcome of a
+# reset across the end of a level, and the run that covers it must fail with the reason below
+ECO_REASON_eco1_e1_clear_at_launch_formats = flags: STATUS 00000062 at the end of level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected
+ECO_REASON_eco1_e2_flags_from_start_formats = flags: STATUS 00000003 while a level runs, MERGE_SAT 1 SMOOTH_SAT 0 of the last level that set DONE
+ECO_REASON_eco1_e3_clk_flag_reset_done_race = flags: STATUS 00000002 at the end of level 0 of tests/cases/done_race, the model's MERGE_SAT 1 SMOOTH_SAT 1 expected
+ECO_REASON_eco1_e3_no_done_under_reset_done_race = done_race: write at the edge that sets DONE, with rst_n 2.0 ns before it: STATUS 00000000 two edges later, 00000002 expected
+ECO_REASON_eco1_status_reset_late_odd_height = flags: first read after rst_n 6.0 ns before the edge that sets DONE: STATUS 00000002, 00000000 expected
+ECO_REASON_eco1_status_reset_late_two_channels = flags: first read after rst_n before the last output word: STATUS 00000002, 00000000 expected
+ECO_FAULT_LOG = build/$(ECO)/tb_$(1)/logs/test=$(2),flags=$(3).log
+ECO_FAULT = rm -f $(ECO_FAULT_LOG) && scripts/expect_failure.sh env BENCH_PATCH=tests/faults/$(1).patch $(ECO_BENCH) "+test=$(2) +flags=$(3)" \
+  && grep -q "^reason: $(ECO_REASON_$(1)_$(2))" $(ECO_FAULT_LOG)
 
 eco-fault-tests: eco-source
-	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e1_clear_at_launch.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
-	grep -q "^reason: flags: STATUS 00000062 at the end of level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected" build/$(ECO)/tb_eco1_e1_clear_at_launch/$(ECO_FAULT_LOG)
-	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e2_flags_from_start.patch $(ECO_BENCH) $(ECO_FAULT_RUN)
-	grep -q "^reason: flags: STATUS 00000003 while a level runs, MERGE_SAT 1 SMOOTH_SAT 0 of the last level that set DONE" build/$(ECO)/tb_eco1_e2_flags_from_start/$(ECO_FAULT_LOG)
-	scripts/expect_failure.sh env BENCH_PATCH=tests/faults/eco1_e3_clk_flag_reset.patch $(ECO_BENCH) $(ECO_CUT_FAULT_RUN)
-	grep -q "^reason: flags: STATUS 00000002 at the end of level 0 of tests/cases/done_race, the model's MERGE_SAT 1 SMOOTH_SAT 1 expected" build/$(ECO)/tb_eco1_e3_clk_flag_reset/$(ECO_CUT_FAULT_LOG)
+	$(call ECO_FAULT,eco1_e1_clear_at_launch,formats,sequence)
+	$(call ECO_FAULT,eco1_e2_flags_from_start,formats,sequence)
+	$(call ECO_FAULT,eco1_e3_clk_flag_reset,done_race,cut_2ns)
+	$(call ECO_FAULT,eco1_e3_no_done_under_reset,done_race,cut_2ns)
+	$(call ECO_FAULT,eco1_status_reset_late,odd_height,cut_6ns)
+	$(call ECO_FAULT,eco1_status_reset_late,two_channels,cut_last_word)
 
 # release 1.1's views, from the changed database
 eco-views: eco-gds

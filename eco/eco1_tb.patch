@@ -1,6 +1,6 @@
 diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
---- a/tb/fpn_merge_tb.sv	2026-12-23 06:51:42.115425349 +0000
-+++ b/tb/fpn_merge_tb.sv	2026-12-23 06:54:03.632848801 +0000
+--- a/tb/fpn_merge_tb.sv	2026-12-23 11:59:03.521571597 +0000
++++ b/tb/fpn_merge_tb.sv	2026-12-23 12:01:09.325185809 +0000
 @@ -66,6 +66,7 @@
    logic [31:0] cfg_wdata = 32'h0;
    logic cfg_ack;
@@ -30,24 +30,57 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
    int race_start_edge = 0;
    longint race_start_ps = 0;
  
-+  // the edge that sets DONE and the last output word after START, as done_race found them
-+  int race_set_edge = -1;
-+  longint race_last_word_ps = -1;
++  // the flag run of +flags, and the levels cut by rst_n
++  string flags_run = "";
++  int flags_cut_levels = 0;
 +
    function automatic longint time_ps(input realtime t);
      return longint'($rtoi(t * 1000.0 + 0.5));
    endfunction
-@@ -1747,6 +1753,8 @@
-     end
-     $display("done_race: DONE is set at cfg_clk edge %0d after START, last output word %0d ps after START",
-              set_edge, first_word);
-+    race_set_edge = set_edge;
-+    race_last_word_ps = first_word;
-     $display("done_race: write %s: STATUS %08h, then %08h", place, data[3], status);
-     clear_done(32'h0);
+@@ -1765,6 +1771,8 @@
+     logic [31:0] status;
+     logic [31:0] expected;
+     string place;
++    bit cut;
++    realtime cut_time;
+ 
+     case (offset)
+       0: place = "at the edge that sets DONE";
+@@ -1772,9 +1780,24 @@
+       default: place = "two edges after the edge that sets DONE";
+     endcase
+     expected = offset == 0 ? STATUS_DONE : 32'h0;
++    cut = offset == 0 && flags_run == "cut_2ns";
++    if (cut) place = {place, ", with rst_n 2.0 ns before it"};
+     new_pass();
+     race_start();
      if (stop_requested) return;
-@@ -1790,6 +1798,512 @@
-     clear_done(32'h0);
++    if (cut) begin
++      cut_time = cfg_edge_time(race_start_edge + set_edge) - 0.5 * CFG_PERIOD_NS;
++      if (cut_time <= (race_start_ps + first_word) / 1000.0) begin
++        flags_unplaced($sformatf("write %s: rst_n would come before the last output word", place));
++        return;
++      end
++      fork
++        begin
++          #(cut_time - $realtime);
++          rst_n = 1'b0;
++        end
++      join_none
++    end
+     race_requests(set_edge + offset - 2, '{1'b0, 1'b1, 1'b0, 1'b0}, 3, data);
+     if (stop_requested) return;
+     repeat (4) @(posedge cfg_clk);
+@@ -1806,9 +1829,549 @@
+       fail($sformatf("done_race: write %s: STATUS %08h at the end of the level, %08h expected", place, status, expected));
+     end
+     $display("done_race: write %s: STATUS %08h, then %08h", place, data[2], status);
++    if (cut) begin
++      flags_release(1'b0, status, "rst_n 2.0 ns before the edge that sets DONE");
++      flags_expect(status, STATUS_DONE, "first read at the release of rst_n 2.0 ns before the edge that sets DONE");
++      flags_cut_levels++;
++    end
+     if (offset == 0) clear_done(32'h0);
    endtask
  
 +  // saturation flags of ECO 1
@@ -225,7 +258,6 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +
 +  string flags_root = "tests/cases";
 +  longint flags_last_word_ps = 0;
-+  longint flags_first_word_ps = 0;
 +  int flags_set_edge = 0;
 +
 +  // the flag case cut down to one level, which then stands as level 0 with its streams from word 0
@@ -355,14 +387,6 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +    fail($sformatf("flags: a reset cannot be placed against the edge that sets DONE: %s", reason));
 +  endfunction
 +
-+  // the level ran in the cycles of the polled levels
-+  function automatic void flags_check_timing(input string what, input bit whole);
-+    if (time_ps(first_smooth_time) - race_start_ps != flags_first_word_ps ||
-+        whole && time_ps(last_output_time) - race_start_ps != flags_last_word_ps) begin
-+      flags_unplaced($sformatf("%s: output words came at other times after START than in the polled levels", what));
-+    end
-+  endfunction
-+
 +  task automatic flags_level_end(input string what);
 +    if (merged_count != merged_total || smooth_count != smooth_total) begin
 +      fail($sformatf("flags: %s: %0d merged and %0d smoothed words at the end, expected %0d and %0d",
@@ -396,7 +420,8 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +
 +  // rst_n across the end of a level of the present case, with DONE clear at START so that the outcome
 +  // shows: before its last output word (phase 0), 1.5 and 0.5 cfg_clk cycles before the edge that sets
-+  // DONE (phases 1 and 2), from that edge and word as polled levels of the case found them
++  // DONE (phases 1 and 2), from that edge and word as polled levels of the case found them. Each lands
++  // half a cycle from the nearest cfg_clk edge, where the interface fixes whether DONE is set.
 +  task automatic flags_cuts(input int set_edge, input longint last_word_ps, input bit [2:0] phases);
 +    logic [31:0] status;
 +    realtime last_time;
@@ -430,20 +455,67 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +        flags_unplaced($sformatf("%s: the last output word came at another time after START than in the polled levels", what));
 +      end
 +
-+      // before the last output word the level cannot end, later it ends with DONE or leaves STATUS as it was
-+      if (phase == 0) begin
-+        flags_expect(status, 32'h0, {"first read after ", what});
-+        if (merged_count + smooth_count >= merged_total + smooth_total) begin
-+          flags_unplaced("every output word was taken before rst_n");
-+        end
-+      end else if (status !== 32'h0 && status !== STATUS_DONE) begin
-+        fail($sformatf("flags: STATUS %08h after %s, DONE alone or nothing expected", status, what));
++      // DONE is set only by a reset in the last cfg_clk cycle before its edge
++      flags_expect(status, phase == 2 ? STATUS_DONE : 32'h0, {"first read after ", what});
++      if (phase == 0 && merged_count + smooth_count >= merged_total + smooth_total) begin
++        flags_unplaced("every output word was taken before rst_n");
 +      end
++      flags_cut_levels++;
 +      if (status[1]) begin
 +        $display("flags: %s: DONE set", what);
 +      end else begin
 +        $display("flags: %s: DONE not set", what);
 +      end
++    end
++  endtask
++
++  // the edge that sets DONE, from two equal levels read at even and at odd edges
++  function automatic int flags_settle(input int last_busy [2], input int first_idle [2], input longint last_word [2],
++                                      input longint first_word [2]);
++    int set_edge;
++    set_edge = last_busy[0] > last_busy[1] ? last_busy[0] : last_busy[1];
++    if (last_word[0] != last_word[1] || first_word[0] != first_word[1]) begin
++      flags_unplaced($sformatf("the two polled levels gave their first and last output words at %0d and %0d ps, and at %0d and %0d ps",
++                               first_word[0], last_word[0], first_word[1], last_word[1]));
++      return -1;
++    end
++    if (last_busy[0] + last_busy[1] != 2 * set_edge - 1 || first_idle[0] + first_idle[1] != 2 * set_edge + 3) begin
++      flags_unplaced($sformatf("reads disagree: BUSY last seen at edges %0d and %0d, gone at %0d and %0d",
++                               last_busy[0], last_busy[1], first_idle[0], first_idle[1]));
++      return -1;
++    end
++    return set_edge;
++  endfunction
++
++  // the last output word of a merge clamp level read at even edges, and with a second level read at
++  // odd edges the edge that sets DONE
++  task automatic flags_find(input int parities, output int set_edge, output longint last_word_ps);
++    int last_busy [2];
++    int first_idle [2];
++    longint last_word [2];
++    longint first_word [2];
++    set_edge = -1;
++    last_word_ps = -1;
++    for (int parity = 0; parity < parities; parity++) begin
++      flags_use_level(FLAG_MERGE);
++      if (stop_requested) return;
++      cfg_write(ADDR_STATUS, STATUS_DONE);
++      race_start();
++      flags_poll(parity, 1'b0, last_busy[parity], first_idle[parity]);
++      if (stop_requested) return;
++      wait_merged(merged_total);
++      wait_smoothed(smooth_total);
++      flags_level_end("polled merge clamp level");
++      last_word[parity] = time_ps(last_output_time) - race_start_ps;
++      first_word[parity] = time_ps(first_smooth_time) - race_start_ps;
++      if (stop_requested) return;
++    end
++    last_word_ps = last_word[0];
++    if (parities == 2) begin
++      set_edge = flags_settle(last_busy, first_idle, last_word, first_word);
++      if (set_edge < 0) return;
++      $display("flags: DONE is set at edge %0d after START, %0d ps after the last output word", set_edge,
++               time_ps(cfg_edge_time(race_start_edge + set_edge)) - race_start_ps - last_word_ps);
 +    end
 +  endtask
 +
@@ -472,19 +544,9 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +      first_word[parity] = time_ps(first_smooth_time) - race_start_ps;
 +      if (stop_requested) return;
 +    end
-+    flags_set_edge = last_busy[0] > last_busy[1] ? last_busy[0] : last_busy[1];
-+    if (last_word[0] != last_word[1] || first_word[0] != first_word[1]) begin
-+      flags_unplaced($sformatf("the two polled levels gave their first and last output words at %0d and %0d ps, and at %0d and %0d ps",
-+                               first_word[0], last_word[0], first_word[1], last_word[1]));
-+      return;
-+    end
-+    if (last_busy[0] + last_busy[1] != 2 * flags_set_edge - 1 || first_idle[0] + first_idle[1] != 2 * flags_set_edge + 3) begin
-+      flags_unplaced($sformatf("reads disagree: BUSY last seen at edges %0d and %0d, gone at %0d and %0d",
-+                               last_busy[0], last_busy[1], first_idle[0], first_idle[1]));
-+      return;
-+    end
++    flags_set_edge = flags_settle(last_busy, first_idle, last_word, first_word);
++    if (flags_set_edge < 0) return;
 +    flags_last_word_ps = last_word[0];
-+    flags_first_word_ps = first_word[0];
 +    $display("flags: STATUS read at every edge from START to DONE; DONE is set at edge %0d after START, %0d ps after the last output word",
 +             flags_set_edge, time_ps(cfg_edge_time(race_start_edge + flags_set_edge)) - race_start_ps - flags_last_word_ps);
 +
@@ -508,7 +570,7 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +    wait_level_end(0, 32'h0, 1'b1);
 +    if (stop_requested) return;
 +
-+    // rst_n across the end of a merge clamp level, at 2 lanes; the bench of the sign-off cuts done_race's levels
++    // rst_n across the end of a merge clamp level, at 2 lanes; the sign-off's bench spreads these cuts over three runs
 +    if ($test$plusargs("flag_cuts")) begin
 +      flags_use_level(FLAG_MERGE);
 +      flags_cuts(flags_set_edge, flags_last_word_ps, 3'b111);
@@ -523,51 +585,56 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
 +    cfg_expect(ADDR_STATUS, 32'h0, "flags: after DONE is cleared");
 +  endtask
 +
++  // the flag run of +flags after the run itself, on the flag case
 +  task automatic flags_after_run();
-+    string flag_run;
 +    string run_case;
 +    int run_merged;
 +    int run_smoothed;
-+    if ($value$plusargs("flags=%s", flag_run)) begin
-+      if (flag_run == "cuts") begin
-+        if (race_set_edge < 0) begin
-+          fail("flags: +flags=cuts needs the edge that done_race finds");
-+          return;
-+        end
-+        flags_cuts(race_set_edge, race_last_word_ps, 3'b101);
-+        if (!stop_requested) flags_finish();
-+        return;
-+      end
-+      if (flag_run != "sequence") begin
-+        fail($sformatf("unknown flag run %s", flag_run));
-+        return;
-+      end
++    int set_edge;
++    longint last_word_ps;
++    if (flags_run == "cut_2ns") begin
++      if (flags_cut_levels == 0) fail("flags: +flags=cut_2ns cut no level; it runs with done_race");
++    end else if (flags_run != "") begin
 +      void'($value$plusargs("cases=%s", flags_root));
 +      run_case = case_dir;
 +      run_merged = merged_total;
 +      run_smoothed = smooth_total;
-+      run_flag_sequence();
++      case (flags_run)
++        "sequence": run_flag_sequence();
++        "cut_6ns": begin
++          flags_find(2, set_edge, last_word_ps);
++          if (!stop_requested) flags_cuts(set_edge, last_word_ps, 3'b010);
++        end
++        default: begin
++          flags_find(1, set_edge, last_word_ps);
++          if (!stop_requested) flags_cuts(set_edge, last_word_ps, 3'b001);
++        end
++      endcase
 +      case_dir = run_case;
 +      flags_level_base = 0;
 +      merged_total = run_merged;
 +      smooth_total = run_smoothed;
-+      if (stop_requested) return;
 +    end
-+    flags_finish();
++    if (!stop_requested) flags_finish();
 +  endtask
 +
    // test sequence
    initial begin
      int seed;
-@@ -1823,6 +2337,7 @@
+@@ -1842,6 +2405,12 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      if (!stop_requested) load_case();
++    void'($value$plusargs("flags=%s", flags_run));
++    case (flags_run)
++      "", "sequence", "cut_2ns", "cut_6ns", "cut_last_word": ;
++      default: fail($sformatf("unknown flag run %s", flags_run));
++    endcase
 +    if (!stop_requested) flags_load();
      if (!stop_requested) power_on();
      if (!stop_requested && test_name == "two_channels") cross_check_weights();
      if (!stop_requested) begin
-@@ -1835,6 +2350,7 @@
+@@ -1854,6 +2423,7 @@
          default: run_levels(32'h0);
        endcase
      end
@@ -575,9 +642,10 @@ diff -ru a/tb/fpn_merge_tb.sv b/tb/fpn_merge_tb.sv
      if (!stop_requested) begin
        $display("%s: %0d merged and %0d smoothed words checked, %0d cycles", test_name, merged_total, smooth_total, cycle);
        verdict_ready = 1'b1;
+Only in b/tb: fpn_merge_tb.sv.orig
 diff -ru a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-23 06:51:42.115511551 +0000
-+++ b/tb/run.sh	2026-12-23 06:51:42.118596466 +0000
+--- a/tb/run.sh	2026-12-23 11:59:03.521530260 +0000
++++ b/tb/run.sh	2026-12-23 11:59:03.525854528 +0000
 @@ -1,6 +1,9 @@
  #!/bin/sh
  set -e

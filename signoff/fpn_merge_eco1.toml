@@ -122,7 +122,8 @@ max = 6
 figure = "nets_rerouted"
 max = 400
 
-# each finding of the ECO review, put back into the patched copy, fails the bench
+# each finding of the ECO review, put back into the patched copy, fails the bench, and so do E3
+# with DONE never set under a reset and a reset that reaches the status register a cycle late
 [[fault]]
 name = "eco1_e1_clear_at_launch"
 build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e1_clear_at_launch.patch"
@@ -136,4 +137,14 @@ fails = "bench"
 [[fault]]
 name = "eco1_e3_clk_flag_reset"
 build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e3_clk_flag_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_e3_no_done_under_reset"
+build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_e3_no_done_under_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_status_reset_late"
+build = "make eco-source && patch -s -d build/eco1/source -p1 < tests/faults/eco1_status_reset_late.patch"
 fails = "bench"

@@ -81,10 +81,12 @@ E2    medium    DONE stays set across a START. With the flags read as 0      The
                 erased the previous level's flags.                                                                               fault ``eco1_e2_flags_from_start``
 E3    medium    With a reset on the ``clk`` flags, ``rst_n`` in the last     The ``clk`` flags take no reset. Their only clear   ``rst_n`` after DONE (same run)
                 ``cfg_clk`` cycles of a level, after ``running`` fell and    is ``level_start``.                                 and across the end of a clipping
-                before DONE was set, cleared the flags under a DONE that                                                         level (run ``done_race`` with
-                was then set.                                                                                                    ``+flags=cuts``; three phases at
-                                                                                                                                 2 lanes); fault
-                                                                                                                                 ``eco1_e3_clk_flag_reset``
+                before DONE was set, cleared the flags under a DONE that                                                         level (runs ``done_race``,
+                was then set.                                                                                                    ``odd_height`` and
+                                                                                                                                 ``two_channels``, three phases);
+                                                                                                                                 faults ``eco1_e3_clk_flag_reset``
+                                                                                                                                 and
+                                                                                                                                 ``eco1_e3_no_done_under_reset``
 ====  ========  ===========================================================  ==================================================  ===================================
 
 Checked and found to hold: ``running`` falls at least 190 ``clk`` cycles after the last requantization, so the copy at DONE is safe; ``in_image`` gates every output byte of both units, column -1 of strip 0, surplus strips and the unused 2-lane columns included; merge stage 7 is 675 ps with 170 ps of slack, and the largest register fanout in the touched stages is 17 of 24.

@@ -37,13 +37,16 @@ odd_height        height 1 over three strips: the skip half of each strip's only
                   freed after the strip's last row, and the third strip reuses it (S3)
 framing           a misplaced TLAST on each input stream sets its STATUS bit; the next START
                   clears it
-done_race         a write of 1 to STATUS bit 1 at the edge that sets DONE, and one or two
-                  edges before it in the level that finds that edge. DONE stays set in both.
+done_race         a write of 1 to STATUS bit 1 at the edge that sets DONE and one edge
+                  before it, where DONE stays set, and one and two edges after it, where the
+                  write clears DONE
 ================  ===========================================================================
 
-All twelve runs pass in the simulator (9.3 s together, three at a time) and in Verilator (``tb/run.sh``, 9.5 s together). The workload measures 1,095 cycles a smoothed 64-channel pixel at 4 lanes (specification: 1,120).
+All twelve runs pass in the simulator and in Verilator (``tb/run.sh``). The sign-off's bench check gave 13.3 s of RTL time for the twelve together in the record run of release 1.1.2 at ``-j 12``, ``done_race`` being the longest (1.4 s alone). The workload measures 1,095 cycles a smoothed 64-channel pixel at 4 lanes (specification: 1,120).
 
-The edge at which DONE is set cannot be found from the pins in the level that the write is meant to meet, because requests are taken at most every other edge. Both clocks repeat their pattern every 3,556 ns (4,000 ``clk`` and 889 ``cfg_clk`` cycles), so ``done_race`` starts every level at a whole number of these periods after the first, and the level then runs in the same cycles. The edge that sets DONE is the last one at which a read still sees BUSY. The first level reads STATUS at every even edge after the START write, which leaves two candidates: the last even edge that reads BUSY and the odd edge after it. The second level writes DONE two edges before that odd edge and reads STATUS at it and two edges later, which settles the edge (22,052 after the START write) and shows that the earlier write does not keep DONE from being set. The third level writes DONE at that edge. The second and third levels require the last output word to come at the same time after START as in the first, and the reads around the write to agree with the edge. Otherwise the run fails with "the write cannot be placed in the cycle that sets DONE". ``make check-tests`` shows both failures: with a random ``out_tready`` (``+ready_pct=30``) the levels no longer repeat, and on a copy of the RTL in which the clear wins over the setting of DONE (``tests/cases/done_race_bad/clear_wins.patch``) the write at the edge that sets DONE leaves STATUS at 0.
+The edge at which DONE is set cannot be found from the pins in the level that the write is meant to meet, because requests are taken at most every other edge. Both clocks repeat their pattern every 3,556 ns (4,000 ``clk`` and 889 ``cfg_clk`` cycles), so ``done_race`` starts every level at a whole number of these periods after the first, and the level then runs in the same cycles. The edge that sets DONE is the last one at which a read still sees BUSY. The first level reads STATUS at every even edge after the START write, which leaves two candidates: the last even edge that reads BUSY and the odd edge after it. The second level writes DONE two edges before that odd edge and reads STATUS at it and two edges later, which settles the edge (22,052 after the START write) and shows that the earlier write does not keep DONE from being set. The third level writes DONE at that edge, and the fourth and fifth one and two edges after it, each with a read two edges before the write, one two edges after it and one at the end of the level. The write that meets the setting leaves DONE set, and the later ones clear it. The levels after the first require the last output word to come at the same time after START as in the first, and the reads around the write to agree with the edge. Otherwise the run fails with "the write cannot be placed in the cycle that sets DONE". ``make check-tests`` shows both failures: with a random ``out_tready`` (``+ready_pct=30``) the levels no longer repeat, and on a copy of the RTL in which the clear wins over the setting of DONE (``tests/cases/done_race_bad/clear_wins.patch``) the write at the edge that sets DONE leaves STATUS at 0.
+
+Two faults in ``tests/faults/`` are entries of ``signoff/fpn_merge.toml`` and part of ``make check-tests``. With a setting of DONE that lasts two ``cfg_clk`` cycles (``done_set_two_cycles.patch``), the write one edge after the setting edge loses to it, and ``done_race`` fails with "write one edge after the edge that sets DONE: STATUS 00000002 two edges later, 00000000 expected". The bench of release 1.0.1 passed that copy. With a clear that lands one edge after the write is taken (``done_clear_late.patch``), ``done_race`` fails at the write that meets the setting, which the clear then undoes. The bench of release 1.0.1 failed that copy as well. A clear one edge late can be seen at the register port only where it meets the setting, because the next request is taken two edges after the write and reads DONE cleared either way, so the writes after the setting edge do not catch it.
 
 The elaboration check ``make lanes-check`` shows that ``LANES`` = 3 stops elaboration (R8).
 
@@ -106,6 +109,8 @@ all twelve        4,468 to 2,485           16.7 to 9.1
 
 On the synthesized netlist in the simulator, with three runs at a time, ``done_race`` took 42.8 s before and 20.7 s after, ``bank_rotation`` 130.3 s and 33.9 s, and ``workload`` 46.5 s and 37.8 s. The sign-off's gate-level runs use another simulator and were not repeated, because they need the final layout.
 
+Release 1.1.2 gives ``done_race`` two levels back, the writes one and two edges after the setting edge, so that it runs five levels in 448 us (1.4 s in Verilator). Of the seven levels of release 1.0 only the write two edges before the setting edge stays out; the second level writes one edge before it for the edge that this design and case give.
+
 Two lanes
 ~~~~~~~~~
 
@@ -126,7 +131,7 @@ The three runs pass in Verilator (1.0, 0.9 and 1.0 s) and in the simulator. They
 Saturation flags (ECO 1)
 ------------------------
 
-The bench of release 1.1 is the bench above with ``eco/eco1_tb.patch``, which ``make eco-source`` applies to the copy in ``build/eco1/source`` together with the RTL patch. ``tb/`` itself stays as released, so that release 1.0 keeps its own bench. ``make eco-bench`` runs the patched bench on the patched copy with the runs of ``build/eco1/source/design.json``, which are the twelve runs above with ``+flags=sequence`` added to ``formats`` and ``+flags=cuts`` added to ``done_race``. ``make eco-bench-two-lanes`` runs the three 2-lane runs on a 2-lane copy of the patched RTL, with the flag sequence and its three ``rst_n`` cuts (``+flag_cuts``) added to ``two_channels``.
+The bench of release 1.1 is the bench above with ``eco/eco1_tb.patch``, which ``make eco-source`` applies to the copy in ``build/eco1/source`` together with the RTL patch. ``tb/`` itself stays as released, so that release 1.0 keeps its own bench. ``make eco-bench`` runs the patched bench on the patched copy with the runs of ``build/eco1/source/design.json``, which are the twelve runs above with ``+flags=sequence`` added to ``formats`` and the ``rst_n`` cuts added to three more runs (below). ``make eco-bench-two-lanes`` runs the three 2-lane runs on a 2-lane copy of the patched RTL, with the flag sequence and its three ``rst_n`` cuts (``+flag_cuts``) added to ``two_channels``.
 
 Flag monitor
 ~~~~~~~~~~~~
@@ -174,42 +179,53 @@ level    flags         data
 #. At 2 lanes only (``+flag_cuts``), level 0 three times with DONE cleared before START, cut by ``rst_n`` at the places in the table below, each followed by a STATUS read at the release of ``rst_n``.
 #. A write of 1 to STATUS bits 2 to 6, which changes nothing, and a write that clears DONE, which leaves the flags.
 
-In the sign-off's bench the cuts run in ``done_race`` instead (``+flags=cuts``). After its three levels, which find the edge that sets DONE and the time of the last output word for its own case, the case's level runs twice more with DONE cleared before START, cut by ``rst_n`` 1.5 ``clk`` cycles before the last output word and 2 ns (half a ``cfg_clk`` cycle) before the edge that sets DONE. Every level of that case clamps in both arrays, so the flags there read ``0x60``. With all seven levels in ``formats`` the run took 597 s of CPU on the final netlist in the release run of 1.1, half of the gate-level time-out. Split so, ``formats`` simulates 392 us and ``done_race`` 448 us.
+The interface fixes the outcome of ``rst_n`` across the end of a level by the ``cfg_clk`` cycle in which it is asserted. Asserted in the last cycle before the edge that sets DONE, or later, it leaves DONE set with the level's flags, because that edge still sees the level end and the ``clk`` flags take no reset. Asserted earlier, it clears the register side's copy of BUSY at the next edge, so DONE is not set and the flags are kept. Only an assertion at the edge that opens the last cycle, within the reset synchronizer's setup and hold window, may give either, so the bench places every cut half a cycle from the nearest edge and requires the outcome below:
 
-Levels 0 and 1 give a clamping level followed by a clean one in the merge, levels 1 and 2 in the smoothing (finding E1), steps 2 to 4 cover finding E2, and step 4 and the cuts finding E3. Between the last output word and the edge that sets DONE the outcome depends on where the synchronized reset falls against that edge, which the pins do not show, so the bench accepts DONE set with the level's flags or DONE and both flags unchanged, and fails on anything else. The RTL gives these outcomes:
+=================================================  ====================================  ================================
+``rst_n`` asserted                                  outcome required                      run of the sign-off's bench
+=================================================  ====================================  ================================
+1.5 ``clk`` cycles before the last output word      DONE not set, flags kept              ``two_channels +flags=cut_last_word``
+6 ns before the edge that sets DONE                 DONE not set, flags kept              ``odd_height +flags=cut_6ns``
+2 ns before the edge that sets DONE                 DONE set with the level's flags       ``done_race +flags=cut_2ns``
+after DONE                                          DONE and flags kept                   ``formats +flags=sequence``
+=================================================  ====================================  ================================
 
-=================================================  =========================================
-``rst_n`` asserted                                  outcome in the RTL
-=================================================  =========================================
-1.5 ``clk`` cycles before the last output word      DONE not set, flags kept (required)
-6 ns before the edge that sets DONE (2 lanes)       DONE not set, flags kept
-2 ns before the edge that sets DONE                 DONE set with the level's flags
-after DONE                                          DONE and flags kept (required)
-=================================================  =========================================
+No run can hold all the cuts within the bound of about 400 s of CPU on the final netlist, because every level of any case takes three row slots (88 us), and each cut needs one or two uncut levels of its case to find the edge or the last word first. The cut 2 ns before the edge therefore lands in the third level of ``done_race``, whose write at the setting edge then meets DONE set under ``rst_n``: the read two edges later and the read at the release of ``rst_n`` must show DONE, and the flag monitor the level's flags (``0x60``). After their own run, ``odd_height`` finds the edge from two levels of the flag case's level 0 read at even and at odd edges, and ``two_channels`` finds the last output word from one, and each then runs that level once more, cut by ``rst_n``, with DONE cleared before START. The 2-lane run keeps the three cuts after its flag sequence (``+flag_cuts``), with the same outcomes.
+
+Levels 0 and 1 give a clamping level followed by a clean one in the merge, levels 1 and 2 in the smoothing (finding E1), steps 2 to 4 cover finding E2, and the cut 2 ns before the edge covers finding E3. Because that outcome is required, E3 stays covered on a copy that never sets DONE under ``rst_n`` in that cycle, which fails the same read.
 
 Fault tests
 ~~~~~~~~~~~
 
-``make eco-fault-tests`` puts the fault of each review finding back into a copy of the patched RTL (``BENCH_PATCH`` on top of ``build/eco1/source``) and requires the flag run (``formats`` for E1 and E2, ``done_race`` with its cuts for E3) to fail with its own reason. The patches in ``tests/faults/`` also apply to ``build/eco1/source`` with ``patch -p1``.
+``make eco-fault-tests`` puts the fault of each review finding back into a copy of the patched RTL (``BENCH_PATCH`` on top of ``build/eco1/source``), with two faults of the outcome of a cut, and requires the run that covers each to fail with its own reason. The patches in ``tests/faults/`` also apply to ``build/eco1/source`` with ``patch -p1``, and each is an entry of ``signoff/fpn_merge_eco1.toml``.
 
-===================================  ===========================================================================
-patch                                fault and first failure
-===================================  ===========================================================================
-``eco1_e1_clear_at_launch.patch``    The clk flags are cleared by the parameter copy, whose edge the closed
-                                     gates do not pass. "STATUS 00000062 at the end of level 0 of
-                                     tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected":
-                                     the smoothing flag of the preceding level survives.
-``eco1_e2_flags_from_start.patch``   The ``cfg_clk`` copies are cleared by a START. "STATUS 00000003 while a
-                                     level runs, MERGE_SAT 1 SMOOTH_SAT 0 of the last level that set DONE
-                                     expected", in the first read after the START of level 1.
-``eco1_e3_clk_flag_reset.patch``     The clk flags take the ``clk`` reset. "STATUS 00000002 at the end of
-                                     level 0 of tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0
-                                     expected", after ``rst_n`` 2 ns before the edge that sets DONE.
-===================================  ===========================================================================
+=======================================  ===========================================================================
+patch                                    fault and first failure
+=======================================  ===========================================================================
+``eco1_e1_clear_at_launch.patch``        The clk flags are cleared by the parameter copy, whose edge the closed
+                                         gates do not pass. ``formats``: "STATUS 00000062 at the end of level 0 of
+                                         tests/cases/sat_flags, the model's MERGE_SAT 1 SMOOTH_SAT 0 expected":
+                                         the smoothing flag of the preceding level survives.
+``eco1_e2_flags_from_start.patch``       The ``cfg_clk`` copies are cleared by a START. ``formats``: "STATUS
+                                         00000003 while a level runs, MERGE_SAT 1 SMOOTH_SAT 0 of the last level
+                                         that set DONE expected", in the first read after the START of level 1.
+``eco1_e3_clk_flag_reset.patch``         The clk flags take the ``clk`` reset. ``done_race``: "STATUS 00000002 at
+                                         the end of level 0 of tests/cases/done_race, the model's MERGE_SAT 1
+                                         SMOOTH_SAT 1 expected", after ``rst_n`` 2 ns before the setting edge.
+``eco1_e3_no_done_under_reset.patch``    E3's fault on a copy whose DONE is not set while the ``clk`` reset is
+                                         asserted on the register side. ``done_race``: "write at the edge that
+                                         sets DONE, with rst_n 2.0 ns before it: STATUS 00000000 two edges
+                                         later, 00000002 expected".
+``eco1_status_reset_late.patch``         The register after the busy synchronizer takes the reset a cycle late,
+                                         so DONE is set after a cut 1.5 cycles before its edge. ``odd_height``:
+                                         "first read after rst_n 6.0 ns before the edge that sets DONE: STATUS
+                                         00000002, 00000000 expected", and ``two_channels`` fails the same way
+                                         after the cut before the last output word.
+=======================================  ===========================================================================
 
-The twelve runs of the patched bench pass in Verilator, in ``make eco-bench`` and in the sign-off's bench check on ``build/eco1/source/design.json``, which gave 18.2 s of RTL time together in the release run of 1.1.1 at ``-j 12``. The longest are ``formats`` with the flag sequence (2.5 s) and ``done_race`` with the cuts (2.0 s). At 2 lanes ``two_channels`` with the sequence and its cuts takes 4.4 s; ``make eco-bench-two-lanes`` runs outside the sign-off's bench, as the 2-lane runs of release 1.0 do.
+The twelve runs of the patched bench pass in Verilator, in ``make eco-bench`` and in the sign-off's bench check on ``build/eco1/source/design.json``, which gave 16.0 s of RTL time together in the record run of release 1.1.2 at ``-j 12``. The longest are ``formats`` with the flag sequence, ``odd_height`` with the cut 6 ns before the edge and ``done_race`` with the cut 2 ns before it (1.8 to 1.9 s each in ``make eco-bench``). At 2 lanes ``two_channels`` with the sequence and its cuts took 4.9 s in ``make eco-bench-two-lanes``; ``make eco-bench-two-lanes`` runs outside the sign-off's bench, as the 2-lane runs of release 1.0 do.
 
-On the patched copy, coverage reaches 100% of lines and 99.8% of branches (99.6% on release 1.0), and the mutants check catches 27 of 30 and 18 of 20 in control logic, as on release 1.0, with the same five survivors (4, 5, 24, 96 and 107), none of them in the changed code. Both figures come from the release run of 1.1.1 and, with the flag sequence still in one run, from ``--only lock,design,bench,coverage,mutants`` and the whole sign-off run of 1.1.
+On the patched copy, coverage reaches 100% of lines and 99.8% of branches (99.6% on release 1.0), and the mutants check catches 27 of 30 and 18 of 20 in control logic, as on release 1.0, with the same five survivors (4, 5, 24, 96 and 107), none of them in the changed code. These figures come from the record run of release 1.1.2 and equal those of releases 1.1 and 1.1.1, so the runs added in 1.1.2 catch no further mutant of the draw.
 
 Assertions in the RTL
 ---------------------
@@ -234,7 +250,7 @@ Coverage and mutants
 
 Coverage of lines and branches is above the 90% bar. The two branches that no run of the sign-off's bench reaches are the 2-lane packing in ``out_requant`` and the clamp for a strip that lies wholly outside the image. The 2-lane runs reach the first, but the sign-off counts only the bench of ``design.json``, which may not override ``LANES``.
 
-The mutants check must catch 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. ``signoff run signoff/fpn_merge.toml --only mutants`` on the RTL of this tree, with the twelve runs above, catches 27 of 30 and 18 of 20, and every run passes with no mutant on. The same check on the committed tree, with eleven runs, gave the same draw, figures and survivors, so ``done_race`` catches none of them. The shortened runs of release 1.0.1 give the same draw, figures and survivors again. Each survivor changes nothing that the specification fixes at the pins or the register port:
+The mutants check must catch 26 of 30 mutants drawn over all modules and 14 of 20 in control logic. ``signoff run signoff/fpn_merge.toml --only mutants`` on the RTL of this tree, with the twelve runs above, catches 27 of 30 and 18 of 20, and every run passes with no mutant on. The same check on the committed tree, with eleven runs, gave the same draw, figures and survivors, so ``done_race`` catches none of them. The shortened runs of release 1.0.1 give the same draw, figures and survivors again, and so does the bench of release 1.1.2 in its record run, with five levels in ``done_race``. Each survivor changes nothing that the specification fixes at the pins or the register port:
 
 ====================================  ==============================================================
 survivor (mutant)                     why no test catches it
@@ -295,11 +311,10 @@ Known weaknesses
 ----------------
 
 - The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
-- The sign-off's bench cuts a level by ``rst_n`` at two places only, before the last output word and 2 ns before the edge that sets DONE; the cut 6 ns before that edge runs at 2 lanes alone, outside the sign-off.
-- The flag sequence places ``rst_n`` against the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, as ``done_race`` does, and the RTL's outcome 2 ns before that edge is the only one that sets DONE under a reset. The interface allows both outcomes there, so a change that stops setting DONE in that cycle would pass, and finding E3 would then be covered by no run.
+- The cuts place ``rst_n`` against the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, as ``done_race`` does, and half a cycle from the nearest ``cfg_clk`` edge. No run asserts it close to the edge that opens the last cycle before the setting edge.
 - Mutant 5 (``merge_unit`` skip read at every pixel) is seen at the pins, because skip words after a freed half are taken a cycle later, but the interface fixes no time for taking them, so no run checks that cycle.
 - ``done_race`` meets the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, the one that its levels repeat; other phases reach that edge only by chance in the other runs.
-- ``done_race`` no longer writes DONE one edge after the edge that sets it. A later write is seen to clear DONE only at the end of every level, so a setting of DONE that lasted two cycles would pass the bench.
+- ``done_race`` writes DONE two edges before the edge that sets it only where its first level leaves the setting edge on the odd candidate, which this design and case do not; it writes one edge before instead.
 - The fixed count from the last merged word to the smoothing start, the latency bounds and the release of banks are checked only by the RTL's assertions, which do not exist in the netlists.
 - Assertions in the units are enabled from the first clock edge; a simulation from random register values without a reset at time 0 can fire them before the reset reaches the units.
 - The output FIFO takes the destination and last bits of a word from the smoothing write flag; a merge and a smoothing write in one cycle would give a wrong TDEST, and only the ``single_writer`` assertion rules that out.

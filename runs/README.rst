@@ -2,12 +2,12 @@ Runs
 ====
 
 Each row is one run of the layout from the placed database, with the RTL and synthesis of
-``runs/lanes.rst``. Setup is the worst slack at SS and hold the worst at SS and FF, over
-both modes, on extracted wires from detailed routing on (on global routes and placement
-before). Overflow is the count of global-route edges over their capacity less the 25%
-adjustment; every such edge still had free tracks. Markers are those of the router's own
-check of the final database. Area is the design area of the standard cells with taps and
-of the macros, without fill.
+``runs/lanes.rst``, but for run 14, which starts from the routed database of run 13. Setup is
+the worst slack at SS and hold the worst at SS and FF, over both modes, on extracted wires from
+detailed routing on (on global routes and placement before). Overflow is the count of
+global-route edges over their capacity less the 25% adjustment; every such edge still had free
+tracks. Markers are those of the router's own check of the final database. Area is the design
+area of the standard cells with taps and of the macros, without fill.
 
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 run  stage reached                   setup SS         TNS       hold SS    hold FF        overflow  markers     area      record
@@ -25,14 +25,26 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 11   GDS, register files centred     +17.0 ps         0         +17.3 ps   +6.0 ps        not kept  0           16,208    ``macro_supply.rst``
 12   GDS, rail ends clear of straps  +20.2 ps         0         +11.4 ps   +4.6 ps        83        0           16,076    ``macro_supply.rst``
 13   GDS, memory clocks, chains      +35.7 ps         0         +16.6 ps   +4.8 ps        127       0           15,745    ``closure.rst``
+14   GDS, ECO 1 on run 13            +35.7 ps         0         +16.8 ps   +4.9 ps        not run   0           15,755    ``eco1.rst``
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
-Runs 3, 7, 8, 9, 10, 12 and 13 went through the whole sign-off (``signoff.rst``). Release 1.0.1
-changes the bench alone and rebuilt run 13 exactly (``gatesim_timeout.rst``). Release 1.1 is ECO 1 on
-the routed database of run 13 (``eco1.rst``, ``release-1.1.rst``): setup +42.3 ps, hold +25.8 ps
-at SS and +9.6 ps at FF in sign-off, no router marker, 9,818 um2 of cells. Run 7 is the first
-on the RTL that copies the high-fanout registers of both fixed-latency paths (49,912
+Runs 3, 7, 8, 9, 10, 12, 13 and 14 went through the whole sign-off (``signoff.rst``, and
+``release-1.1.rst`` for run 14). Release 1.0.1 changes the bench alone and rebuilt run 13
+exactly (``gatesim_timeout.rst``). The releases are listed in ``releases.rst``. Run 7 is the
+first on the RTL that copies the high-fanout registers of both fixed-latency paths (49,912
 synthesized cells against 46,917), so its outline is larger.
+
+Run 14 is ECO 1 of release 1.1, made by ``flow/eco1.tcl`` on the routed database of run 13 in
+the record run of release 1.1, from a clean clone of ``e01f6f2`` (``eco1.rst``). The records
+hold only its sign-off figures, so its timing, router markers and area are taken from that
+build's final stage log (``build/fpn_merge_eco1/logs/final.log``), where the base build's log
+gives the same columns of run 13. On the same layout, sign-off extracts afresh and read setup
++42.3 ps and hold +25.8 ps at SS and +9.6 ps at FF (``release-1.1.rst``). The sign-off's cell
+area of 9,818 um2 counts neither taps nor macros, and with the macros' 5,852 um2
+(``doc/plan.rst``) and the taps' 84.3 um2 (``make instance-report`` on run 13, ``closure.rst``)
+it makes the row's 15,755 um2. The ECO routed only the nets whose pins changed, by incremental
+global and detailed routing, and that global route reports no overflow count, so the column
+reads not run.
 
 Run 8 is run 7's flow with the macro grid's cut pitch and the listed crossings and unread
 inputs (commit ``17bc372``). Its sign-off failed only ``crossings``, where chain 0 ran from

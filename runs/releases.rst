@@ -1,0 +1,61 @@
+Releases
+========
+
+Each release of fpn_merge is a commit that the release run of the sign-off passed on a clean build.
+
+=======  ==========================  ===============================================  ====================================================
+release  commit                      change                                           verdicts
+=======  ==========================  ===============================================  ====================================================
+1.0      ``3bf3895``, layout built   first release, the layout of run 13              ``fpn_merge``: 29 passed in the release run, 28
+         from ``da44784``, records                                                    passed in the record run of ``da44784``
+         ``c9c8d6d``
+1.0.1    ``d25e150``, README         bench runs shortened to fit the gate-level       ``fpn_merge``: 27 passed in the record run of
+         ``5ca5269``                 time-out, layout and views of 1.0                ``a064d0e``, 29 passed in the release run
+1.1      ``f99c8ab``, documents      ECO 1, the STATUS saturation flags, on the       record run of ``e01f6f2``: ``fpn_merge`` 28 passed,
+         ``bb2c1b8``                 routed database of run 13                        ``fpn_merge_eco1`` 29 passed with ``faults``
+                                                                                      failed; release run: ``fpn_merge_eco1`` 31 passed
+1.1.1    ``71f3dfe``, records        ECO testbench patch, two ``rst_n`` cuts of the   ``fpn_merge_eco1``: 31 passed in the release run on
+         ``08009c1``                 flag sequence moved into ``done_race``           the build of ``e01f6f2``
+1.1.2    ``d0dc9a9``                 the bench cases dropped in 1.0.1 and 1.1.1       record run of ``d0dc9a9``: ``fpn_merge`` 29 passed,
+                                     back in the sign-off's runs                      ``fpn_merge_eco1`` 30 passed; release runs:
+                                     (``runs/release-1.1.2.rst``)                     ``fpn_merge`` 30 and ``fpn_merge_eco1`` 31 passed
+=======  ==========================  ===============================================  ====================================================
+
+The record run is ``make signoff`` with ``--record`` in ``SIGNOFF_FLAGS``, from a clean clone in an empty build folder. It builds the layouts, runs the whole sign-off and writes ``signoff.csv``. The release run is ``signoff run`` with ``--release`` on that build, checked out at the release commit, and compares the figures with the record.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``3bf3895``. Its layout is run 13, built by ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean clone of ``da44784``. The commits between the two change records and documents only, so the release run judged the same build. The record run judged both modes at SS, TT and FF (``signoff.rst``). The release run, ``signoff run signoff/fpn_merge.toml --release``, found the 22 recorded figures within 2% and took 60 minutes at ``-j 8`` beside other jobs. The own checks passed on the same layout (``release-1.0.rst``).
+
+The RTL is that of the freeze, commit ``2f6792a``, from whose synthesized area ``doc/plan.rst`` derives the outline. Later RTL changes need a reason from a report, a review finding or a failing test.
+
+The release closed hold repair and the clock tree at their causes (``closure.rst``) and named the registers of the crossing list (``crossings.rst``). It added a 2-lane bench run in CI, a run for the STATUS write against the setting of DONE, and the reports on the fixed-latency paths and on power (``fixed_latency.rst``, ``power.rst``). Left open were five mutant survivors, the weaknesses of ``doc/verification.rst``, the hold endpoints left to buffers and the DRC windows that no draw reached (the default draw and seeds 2 to 7 passed).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ``d25e150``, and the README took it at ``5ca5269``. It keeps the layout and views of release 1.0 and shortens the bench runs so that the gate-level runs on the final netlist fit their 20-minute time-out, which ``bank_rotation`` had overrun in a rebuild of release 1.0 at ``-j 12`` (``gatesim_timeout.rst``).
+
+The record run from a clean clone of ``a064d0e`` passed ``gatesim`` 24 of 24 in 1,653 s. The release run, ``signoff run signoff/fpn_merge.toml --release -j 12`` on that build checked out at ``d25e150``, found the 22 recorded figures within 2%, and its longest gate-level run on the final netlist took 251 s of CPU. The views of that build have the SHA-256 of release 1.0 for every file but the GDS, whose header carries the date. ``done_race`` lost its writes of DONE one and two edges after the setting edge, which ``doc/verification.rst`` lists as a weakness.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``f99c8ab``, with its documents at ``bb2c1b8``. It is release 1.0 with ECO 1, which adds the read-only STATUS bits 5 and 6, MERGE_SAT and SMOOTH_SAT, so that the NPU software can tell whether a level clamped a value inside the image (``doc/interface.rst``, ``eco1.rst``). The base design and its scripts stay as released, and ``make`` still rebuilds release 1.0 from the locked RTL. The RTL and testbench changes are patches in ``eco/`` applied to a copy. ``flow/eco1.tcl`` makes the change on the routed database of release 1.0 (81 cells added, 4 removed, none moved or resized, 336 nets rerouted), and the pins, their order and the outline stay as they were. ``signoff/fpn_merge_eco1.toml`` includes the base limits and adds a frozen table and goals on those figures.
+
+The record run from a clean clone of ``e01f6f2`` built both layouts. The ECO configuration failed ``faults`` alone, because its entries had no name. With the entries named, the release run, ``signoff run signoff/fpn_merge_eco1.toml --release -j 12`` on that build checked out at ``f99c8ab``, passed in 48 minutes, and the own checks passed on both layouts (``release-1.1.rst``).
+
+The release closed the saturation flags. They are specified with their outcomes where requests meet, checked in every STATUS read of every run and by a flag sequence, and each finding of the ECO's review (E1 to E3, ``doc/design_review.rst``) is put back as a fault that fails the bench. A crossing entry names the flags' copies, and crossings refuses a bad layout against it. CI runs the ECO configuration's lock, design, bench, coverage and mutants as well, with the ECO's 2-lane runs and fault tests, and passed in 824 s in a clean clone of ``bb2c1b8`` with an empty ``HOME``, inside the 20-minute aim. Left open were the ``formats`` run with the flag sequence, which took 597 s of CPU on the final netlist in the release run, and the fill cells that the frozen check does not count.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit ``71f3dfe``, with its records at ``08009c1``. It changes ``eco/eco1_tb.patch`` and ``eco/eco1.mk`` alone, and the layout and views are those of release 1.1. The flag sequence's three ``rst_n`` cuts became a task of their own, two of which run in ``done_race`` (``+flags=cuts``), while the 2-lane run keeps all three.
+
+The release run on the build of ``e01f6f2``, checked out at ``71f3dfe``, passed in 38 minutes. Its longest final-netlist runs took 380 s (``done_race`` with the cuts) and 352 s (``formats`` with the sequence) of CPU, about a third of the time-out, which closed the open item of release 1.1. Coverage (100% of lines, 99.8% of branches) and mutants (27 of 30, 18 of 20 in control logic) are those of the release run of 1.1.
+
+Release 1.1.2
+-------------
+
+Release 1.1.2 is commit ``d0dc9a9``. It changes the bench of release 1.0, the ECO's bench patch, the fault tests and the documents, and the layouts and views are those of release 1.1. ``done_race`` writes DONE one and two edges after the setting edge again, and the ECO's three ``rst_n`` cuts run in the sign-off's bench (``done_race``, ``odd_height`` and ``two_channels``), each with the outcome that the interface fixes. The record run from a clean clone of ``d0dc9a9`` took 76 minutes, and both release runs passed on that build. The longest final-netlist run took 375 s of CPU (``release-1.1.2.rst``).

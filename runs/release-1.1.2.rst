@@ -79,7 +79,9 @@ on that build                                                  record 22 of 22, 
 on that build                                                  record 22 of 22, faults 5 of 5, 41 min
 =============================================================  ==========================================
 
-Both release runs ran at the same time on the 15-core machine.
+Both release runs ran at the same time on the 15-core machine. CI (``env -u HOME CI=true bash
+.ci/run``), which runs the new fault tests in ``make check-tests`` and ``make
+eco-fault-tests``, passed on ``5e16619`` in a clean clone in 1,022 s.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~

@@ -58,4 +58,4 @@ The release run on the build of ``e01f6f2``, checked out at ``71f3dfe``, passed 
 Release 1.1.2
 -------------
 
-Release 1.1.2 is commit ``d0dc9a9``. It changes the bench of release 1.0, the ECO's bench patch, the fault tests and the documents, and the layouts and views are those of release 1.1. ``done_race`` writes DONE one and two edges after the setting edge again, and the ECO's three ``rst_n`` cuts run in the sign-off's bench (``done_race``, ``odd_height`` and ``two_channels``), each with the outcome that the interface fixes. The record run from a clean clone of ``d0dc9a9`` took 76 minutes, and both release runs passed on that build. The longest final-netlist run took 375 s of CPU (``release-1.1.2.rst``).
+Release 1.1.2 is commit ``d0dc9a9``. It changes the bench of release 1.0, the ECO's bench patch, the fault tests and the documents, and the layouts and views are those of release 1.1. ``done_race`` writes DONE one and two edges after the setting edge again, and the ECO's three ``rst_n`` cuts run in the sign-off's bench (``done_race``, ``odd_height`` and ``two_channels``), each with the outcome that the interface fixes. The record run from a clean clone of ``d0dc9a9`` took 76 minutes, and both release runs passed on that build. The longest final-netlist run took 375 s of CPU (``release-1.1.2.rst``). CI passed on ``5e16619`` in a clean clone in 1,022 s.

@@ -4,6 +4,10 @@ SOURCE_ROOT ?= .
 include flow/config.mk
 include flow/closing.mk
 include tools/tools.mk
+# a speed grade's own settings over release 1.1's
+ifneq ($(SPEED_GRADE),)
+include flow/grade_$(SPEED_GRADE).mk
+endif
 
 BUILD = build/$(DESIGN)
 SYNTH_DIR = $(BUILD)/synth
@@ -12,12 +16,12 @@ REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 STAGE = flow/stage.sh
-SETTINGS = flow/config.mk tools/tools.mk flow/read_design.tcl
+SETTINGS = flow/config.mk tools/tools.mk flow/read_design.tcl $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).mk)
 RTL = $(SOURCE_ROOT)/rtl/files.f $(addprefix $(SOURCE_ROOT)/,$(shell cat $(SOURCE_ROOT)/rtl/files.f 2>/dev/null))
 
 export TOP = $(DESIGN)
 export NETLIST = $(SYNTH_DIR)/synth.v
-export SDC_FILE = constraints/func.sdc
+export SDC_FILE ?= constraints/func.sdc
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan global_place place picture equivalence early check-fanout check-layout check-tests design-files ci clean routed-picture \
@@ -27,8 +31,8 @@ all: place picture
 
 synth:
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
-	@$(STAGE) synth $(STAMPS) $(RTL) constraints/func.sdc tools/synth.tcl $(SETTINGS) -- \
-	  env SYNTH_DIR=$(SYNTH_DIR) FILE_LIST=$(SOURCE_ROOT)/rtl/files.f SOURCE_ROOT=$(SOURCE_ROOT) SDC=constraints/func.sdc \
+	@$(STAGE) synth $(STAMPS) $(RTL) $(SDC_FILE) tools/synth.tcl $(SETTINGS) -- \
+	  env SYNTH_DIR=$(SYNTH_DIR) FILE_LIST=$(SOURCE_ROOT)/rtl/files.f SOURCE_ROOT=$(SOURCE_ROOT) SDC=$(SDC_FILE) \
 	  $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@scripts/vt_share.sh $(SYNTH_DIR)/synth.v $(SLVT_MAX_PCT)
 
@@ -40,17 +44,17 @@ define layout_stage
 endef
 
 floorplan: synth
-	$(call layout_stage,floorplan,$(NETLIST),constraints/func.sdc)
+	$(call layout_stage,floorplan,$(NETLIST),$(SDC_FILE) $(OUTLINE_DEF))
 	$(call layout_stage,pdn,$(RESULTS)/floorplan.odb,)
 	$(call layout_stage,scan_replace,$(RESULTS)/pdn.odb,)
 
 global_place: floorplan
-	$(call layout_stage,global_place,$(RESULTS)/scan_replace.odb,flow/checks.tcl constraints/func.sdc)
+	$(call layout_stage,global_place,$(RESULTS)/scan_replace.odb,flow/checks.tcl $(SDC_FILE))
 	$(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb,)
 
 place: global_place
-	$(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb,flow/checks.tcl constraints/func.sdc)
-	@$(STAGE) report_place $(STAMPS) $(RESULTS)/place.odb flow/report_place.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS) -- \
+	$(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb,flow/checks.tcl $(SDC_FILE))
+	@$(STAGE) report_place $(STAMPS) $(RESULTS)/place.odb flow/report_place.tcl $(SDC_FILE) constraints/shift.sdc $(SETTINGS) -- \
 	  sh -c 'for mode in func shift; do MODE=$$mode $(PNR) flow/report_place.tcl > $(LOGS)/report_place_$$mode.log 2>&1 || exit 1; \
 	         $(CHECK_PNR_LOG) $(LOGS)/report_place_$$mode.log || exit 1; done'
 	@grep -h "^mode\|^worst slack\|^tns\|^Design area" $(LOGS)/report_place_*.log
@@ -69,7 +73,7 @@ routed-picture: gds
 
 # clock tree to gds; these stages time both modes at both corners
 LATE_SETTINGS = $(SETTINGS) flow/closing.mk flow/scenes.tcl flow/report_timing.tcl $(PNR_SETTINGS) \
-  constraints/func.sdc constraints/shift.sdc
+  $(SDC_FILE) constraints/shift.sdc
 VIEWS = $(BUILD)/views
 
 cts: place
@@ -104,10 +108,10 @@ gds: final
 	@tail -1 $(LOGS)/gds.log
 
 # hand-off views of the layout in build folder $(1), with timing models from constraints without
-# the port drivers, which belong to the parent
+# the port drivers, which belong to the parent; a LEF in $(2) fixes the outline and pins
 define write_views
 	@mkdir -p $(1)/views $(1)/views_sdc $(1)/logs
-	@grep -v "^set_driving_cell" constraints/func.sdc > $(1)/views_sdc/func_views.sdc
+	@grep -v "^set_driving_cell" $(SDC_FILE) > $(1)/views_sdc/func_views.sdc
 	@$(STAGE) views $(1)/stamps $(1)/layout/final.odb $(1)/layout/final.spef $(1)/views_sdc/func_views.sdc flow/views.tcl $(SETTINGS) -- \
 	  sh -c 'for corner in ss ff; do CORNER=$$corner RESULTS=$(1)/layout VIEWS=$(1)/views VIEWS_SDC=$(1)/views_sdc/func_views.sdc $(PNR) flow/views.tcl \
 	         > $(1)/logs/views_$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; done'
@@ -115,10 +119,10 @@ define write_views
 	@cp $(1)/layout/final.spef $(1)/views/$(DESIGN).spef
 	@cp $(1)/layout/final.v $(1)/views/$(DESIGN).v
 	@python3 flow/chain_view.py $(1)/layout/scan_chains_cts.txt $(1)/layout/final.v > $(1)/views/$(DESIGN)_scan_chains.txt
-	@cp constraints/func.sdc $(1)/views/$(DESIGN)_func.sdc
+	@cp $(SDC_FILE) $(1)/views/$(DESIGN)_func.sdc
 	@cp constraints/shift.sdc $(1)/views/$(DESIGN)_shift.sdc
 	@ls $(1)/views
-	@$(MAKE) -s -f scripts/signoff_checks.mk views-check BUILD=$(1) VIEWS_DIR=$(1)/views
+	@$(MAKE) -s -f scripts/signoff_checks.mk views-check BUILD=$(1) VIEWS_DIR=$(1)/views VIEWS_REFERENCE_LEF=$(2)
 endef
 
 # release 1.0's views, from the base layout
@@ -201,3 +205,4 @@ clean:
 -include scripts/signoff_checks.mk
 
 include eco/eco1.mk
+include grade/grade_1250.mk

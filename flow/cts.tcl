@@ -217,7 +217,7 @@ foreach iterm $memory_buffers {
 set ::clock_tree_built 1
 foreach mode {func shift} {
   set_mode $mode
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_sdc $mode]
 }
 estimate_parasitics -placement
 report_clock_skew

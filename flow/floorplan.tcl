@@ -13,12 +13,32 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set synthesized_area [expr {$synthesized_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-set core_area [expr {$synthesized_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height)}]
 set margin $::env(CORE_MARGIN)
+
+# a build with OUTLINE_DEF keeps the die and the pins of that floorplan, which fixed them from
+# its own netlist; its starting utilization is reported against CORE_UTILIZATION
+set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
+if {$outline_def ne ""} {
+  set file [open $outline_def]
+  set outline_text [read $file]
+  close $file
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $outline_text -> die_x die_y]} {
+    error "no DIEAREA in $outline_def"
+  }
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $outline_text -> outline_units]} {
+    error "no UNITS in $outline_def"
+  }
+  set core_width [expr {double($die_x) / $outline_units - 2 * $margin}]
+  set core_height [expr {double($die_y) / $outline_units - 2 * $margin}]
+  puts [format "outline of %s: core %.3f x %.3f um, starting utilization %.1f%% against %s%%" $outline_def \
+    $core_width $core_height [expr {100 * $synthesized_area / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
+} else {
+  set core_area [expr {$synthesized_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width)}]
+  set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height)}]
+}
 puts "synthesized area $synthesized_area um2, core $core_width x $core_height um"
 
 initialize_floorplan -site $::env(PLACE_SITE) \
@@ -170,10 +190,31 @@ set south [get_ports {wgt_* cfg_* clk rst_n scan_* test_mode}]
 if {[llength $west] + [llength $east] + [llength $south] != [llength [get_ports *]]} {
   error "a port has no side"
 }
-set_io_pin_constraint -pin_names [lmap port $west {get_full_name $port}] -region left:*
-set_io_pin_constraint -pin_names [lmap port $east {get_full_name $port}] -region right:*
-set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:*
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.5
+if {$outline_def eq ""} {
+  set_io_pin_constraint -pin_names [lmap port $west {get_full_name $port}] -region left:*
+  set_io_pin_constraint -pin_names [lmap port $east {get_full_name $port}] -region right:*
+  set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:*
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.5
+} else {
+  # each pin of the outline's floorplan at its place, on its layer, with its shape
+  set pins_section [string range $outline_text [string first "\nPINS " $outline_text] [string first "\nEND PINS" $outline_text]]
+  set placed 0
+  foreach {- name layer x1 y1 x2 y2 x y orient} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;} \
+      $pins_section] {
+    if {$orient ne "N"} {
+      error "pin $name of $outline_def is placed $orient, not N"
+    }
+    set to_um [expr {1.0 / $outline_units}]
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) * $to_um}] [expr {($y + ($y1 + $y2) / 2.0) * $to_um}]] \
+      -pin_size [list [expr {($x2 - $x1) * $to_um}] [expr {($y2 - $y1) * $to_um}]]
+    incr placed
+  }
+  if {$placed != [llength [get_ports *]]} {
+    error "$outline_def places $placed pins, the netlist has [llength [get_ports *]] ports"
+  }
+}
 
 write_db $::env(RESULTS)/floorplan.odb
 write_def $::env(RESULTS)/floorplan.def

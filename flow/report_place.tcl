@@ -2,7 +2,7 @@ source flow/read_design.tcl
 read_db $::env(RESULTS)/place.odb
 set mode $::env(MODE)
 puts "mode $mode"
-read_sdc constraints/$mode.sdc
+read_sdc [expr {$mode eq "func" ? $::env(SDC_FILE) : "constraints/$mode.sdc"}]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -8,9 +8,14 @@ foreach library $fast_libraries {
 }
 
 # both modes at both corners
+# the functional constraints of the build (SDC_FILE), and the shift mode's
+proc mode_sdc {mode} {
+  if {$mode eq "func"} { return $::env(SDC_FILE) }
+  return constraints/$mode.sdc
+}
 foreach mode {func shift} {
   set_mode $mode
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_sdc $mode]
 }
 foreach mode {func shift} {
   define_scene ${mode}_ss -mode $mode -liberty $slow_libraries

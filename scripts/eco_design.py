@@ -1,10 +1,24 @@
 import json
 import sys
 
-if len(sys.argv) < 2:
-    sys.exit("usage: eco_design.py ROOT [RUN=ARGUMENTS ...]")
-root = sys.argv[1]
-added = dict(item.split("=", 1) for item in sys.argv[2:])
+usage = "usage: eco_design.py ROOT [--period-ns NS --out FILE] [RUN=ARGUMENTS ...]"
+arguments = sys.argv[1:]
+if not arguments:
+    sys.exit(usage)
+root = arguments.pop(0)
+# a speed grade: clk at its own period, in every run of the bench too, in a file of its own
+period = None
+output = f"{root}/design.json"
+while arguments and arguments[0].startswith("--"):
+    if len(arguments) < 2 or arguments[0] not in ("--period-ns", "--out"):
+        sys.exit(usage)
+    option, value = arguments.pop(0), arguments.pop(0)
+    if option == "--period-ns":
+        period = value
+        float(period)
+    else:
+        output = value
+added = dict(item.split("=", 1) for item in arguments)
 
 # the patched copy's sources, and the runs of release 1.0 with the copy's own arguments added
 design = json.load(open("design.json"))
@@ -17,7 +31,13 @@ for run in design["bench"]["plusargs"]:
     runs.append(f"{run} {added.pop(name)}" if name in added else run)
 if added:
     sys.exit(f"eco_design.py: no run {', '.join(sorted(added))} in design.json")
+if period is not None:
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        sys.exit("eco_design.py: design.json has no single clk")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    runs = [f"{run} +period_ns={period}" for run in runs]
 design["bench"]["plusargs"] = runs
 
-with open(f"{root}/design.json", "w") as out:
+with open(output, "w") as out:
     out.write(json.dumps(design, indent=2) + "\n")

@@ -14,7 +14,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(firstword $(wildcard $(RESULTS)/scan_chains_cts.txt) $(RESULTS)/scan_chains.txt)
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: source-lists own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
+.PHONY: slack-scope source-lists own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
   latency-report power-summary
 
 own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check instance-report
@@ -61,6 +61,8 @@ scan-shift: $(CELL_LIST)
 
 # the design's sources, from the checkout or from a patched copy of its rtl/ and tb/
 CHECK_SOURCE ?= .
+# the build's functional constraints
+FUNC_SDC = $(or $(SDC_FILE),constraints/func.sdc)
 RTL_LIST = $(CHECKS)/source/rtl.f
 TB_LIST = $(CHECKS)/source/tb.f
 
@@ -87,7 +89,7 @@ xprop: $(CELL_LIST) source-lists
 # the routed database and its parasitics once they exist, else the placed database
 STAGE_DB ?= $(firstword $(wildcard $(RESULTS)/final.odb) $(RESULTS)/place.odb)
 STAGE_SPEF ?= $(if $(findstring final.odb,$(STAGE_DB)),$(wildcard $(RESULTS)/final.spef))
-STAGE_SDC ?= constraints/func.sdc
+STAGE_SDC ?= $(FUNC_SDC)
 
 stage-report:
 	@mkdir -p $(CHECKS)/stage_report
@@ -110,7 +112,7 @@ latency-report:
 # the routed database at SS; insertion delay and register skew as shares of each clock's period
 CLOCK_DB ?= $(STAGE_DB)
 CLOCK_SPEF ?= $(STAGE_SPEF)
-CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SDC ?= $(FUNC_SDC)
 CLOCK_LATENCY_SHARE ?= 50
 CLOCK_SKEW_SHARE ?= 10
 
@@ -126,6 +128,8 @@ POWER_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/place.v)
 POWER_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
 POWER_SPEF ?= $(if $(findstring final.def,$(POWER_DEF)),$(wildcard $(RESULTS)/final.spef))
 POWER_CASES ?= tests/cases
+# a speed grade runs the bench at its own clk period
+POWER_BENCH_ARGS ?=
 
 # the windows come from the workload on the RTL. The simulator counts activity from a time
 # to the end of the run, so the full-load window is the run from its start less the run from
@@ -137,7 +141,7 @@ power-ratio: $(CELL_LIST) source-lists
 	@cp $(POWER_NETLIST) $(CHECKS)/power/netlist.v
 	@cp $(POWER_DEF) $(CHECKS)/power/layout.def
 	@{ cat $(CELL_LIST); echo $(CHECKS)/power/netlist.v; cat $(TB_LIST); } > $(CHECKS)/power/netlist.f
-	@$(call check_sim,fpn_merge_tb,$(CHECKS)/power/rtl.f) +test=workload +cases=$(POWER_CASES) > $(CHECKS)/power/rtl.log 2>&1; \
+	@$(call check_sim,fpn_merge_tb,$(CHECKS)/power/rtl.f) +test=workload +cases=$(POWER_CASES) $(POWER_BENCH_ARGS) > $(CHECKS)/power/rtl.log 2>&1; \
 	$(call sim_verdict,$(CHECKS)/power/rtl.log,^FIGURE,BENCH PASS)
 	@set -e; \
 	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(CHECKS)/power/rtl.log; }; \
@@ -147,7 +151,7 @@ power-ratio: $(CELL_LIST) source-lists
 	for window in load_start:$$load_start load_end:$$load_end idle_start:$$idle_start; do \
 	  name=$${window%%:*}; \
 	  ( $(call activity_sim,$(CHECKS)/power/$$name.saif,$${window#*:}000,$(CHECKS)/power/netlist.f) \
-	      +test=workload +cases=$(POWER_CASES) > $(CHECKS)/power/$$name.log 2>&1 ) & \
+	      +test=workload +cases=$(POWER_CASES) $(POWER_BENCH_ARGS) > $(CHECKS)/power/$$name.log 2>&1 ) & \
 	done; \
 	wait; \
 	for name in load_start load_end idle_start; do \
@@ -162,7 +166,7 @@ power-ratio: $(CELL_LIST) source-lists
 
 # the report alone, on given activity files
 CHECK_STA = openroad -threads $(CHECK_THREADS) -no_splash -exit
-POWER_SDC ?= constraints/func.sdc
+POWER_SDC ?= $(FUNC_SDC)
 POWER_SCOPE ?= fpn_merge_tb/dut
 
 power-report:
@@ -193,11 +197,14 @@ instance-report:
 # the hand-off views, read afresh as the parent reads them, against the integration notes
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_DOCUMENT ?= doc/integration.rst
+# a drop-in's views keep this LEF's size and pins
+VIEWS_REFERENCE_LEF ?=
 
 views-check:
 	@mkdir -p $(CHECKS)/views
 	@python3 scripts/views_check.py --views $(VIEWS_DIR) --name $(DESIGN) --document $(VIEWS_DOCUMENT) \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	  $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF)) \
 	  > $(CHECKS)/views/check.log 2>&1; \
 	status=$$?; cat $(CHECKS)/views/check.log; \
 	[ $$status -eq 0 ] && grep -q '^VIEWS CHECK PASS' $(CHECKS)/views/check.log
@@ -249,6 +256,10 @@ own-check-tests:
 	@python3 tests/cases/views_bad/make_views.py doc/integration.rst tests/cases/views_bad/fpn_merge.lef $(CHECKS)/bad/views_input
 	$(call expect_faults,views-check,tests/cases/views_bad,VIEWS_DIR=$(CHECKS)/bad/views_input,\
 	  "FAULT: lef pin out_tlast is missing" "FAULT: lef pin cfg_ack is on the north edge")
+	@python3 tests/cases/views_bad/move_pin.py tests/cases/views_bad/fpn_merge.lef out_tvalid 0 0.048 $(CHECKS)/bad/views_reference.lef
+	$(call expect_faults,views-check,tests/cases/views_bad against a reference with out_tvalid one track north,\
+	  VIEWS_DIR=$(CHECKS)/bad/views_input VIEWS_REFERENCE_LEF=$(CHECKS)/bad/views_reference.lef,\
+	  "FAULT: lef pin out_tvalid moved: M4 206.952 61.488 207.036 61.512 in the reference")
 
 # a copy of the routed layout with WIDTH bit 3 of the register file wired to its clk register
 # past the launch copy, which crossings must refuse and name. it needs the routed layout, so
@@ -286,3 +297,13 @@ hold-classes:
 	@CHECK_DB=$(HOLD_DB) $(CHECK_PNR) scripts/hold_classes.tcl > $(CHECKS)/hold_classes/report.log 2>&1; \
 	status=$$?; grep -E '^(hold|  |FAULT|HOLD|Error|\[ERROR)' $(CHECKS)/hold_classes/report.log; \
 	[ $$status -eq 0 ] && grep -q '^HOLD CLASSES DONE' $(CHECKS)/hold_classes/report.log
+
+# endpoints under a setup slack bound at SS, and the cells on their worst paths
+SCOPE_SLACK ?= 89
+
+slack-scope:
+	@mkdir -p $(CHECKS)/slack_scope
+	@CHECK_DB=$(STAGE_DB) CHECK_SPEF=$(STAGE_SPEF) CHECK_SDC=$(STAGE_SDC) SCOPE_SLACK=$(SCOPE_SLACK) SCOPE_TABLE=$(CHECKS)/slack_scope/endpoints.txt \
+	  $(CHECK_PNR) scripts/slack_scope.tcl > $(CHECKS)/slack_scope/report.log 2>&1; \
+	status=$$?; grep -E '^(scope|FAULT|SLACK|Error|\[ERROR)' $(CHECKS)/slack_scope/report.log; \
+	[ $$status -eq 0 ] && grep -q '^SLACK SCOPE DONE' $(CHECKS)/slack_scope/report.log

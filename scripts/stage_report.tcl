@@ -1,5 +1,6 @@
 source scripts/read_timed_layout.tcl
-set period_ps 889.0
+# the stage floor is a share of the clk period that the constraints give
+set period_ps [get_property [get_clocks clk] period]
 set minimum_use 0.60
 set load_limit $::env(MAX_REGISTER_LOADS)
 

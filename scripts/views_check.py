@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
@@ -10,6 +11,7 @@ parser.add_argument("--document", required=True)
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--tracks", required=True)
 parser.add_argument("--copies", type=int, default=8)
+parser.add_argument("--reference-lef")
 options = parser.parse_args()
 
 faults = 0
@@ -166,62 +168,74 @@ def lef_statements(text):
     return re.findall(r"[^\s;]+|;", text)
 
 
-lef_text = read(files["lef"]) or ""
-tokens = lef_statements(lef_text)
-macro = {"pins": {}, "obstructions": {}, "size": None}
-position = 0
-context = []
-pin = None
-layer = None
-while position < len(tokens):
-    word = tokens[position]
-    if word == "MACRO" and tokens[position + 1] == options.name:
-        context = ["macro"]
-        position += 2
-        continue
-    if not context:
-        position += 1
-        continue
-    if word == "END":
-        following = tokens[position + 1] if position + 1 < len(tokens) else ""
-        if context[-1] == "pin" and following == pin:
+def read_abstract(path):
+    tokens = lef_statements(read(path) or "")
+    macro = {"pins": {}, "obstructions": {}, "size": None}
+    position = 0
+    context = []
+    pin = None
+    layer = None
+    try:
+        while position < len(tokens):
+            word = tokens[position]
+            if word == "MACRO" and tokens[position + 1] == options.name:
+                context = ["macro"]
+                position += 2
+                continue
+            if not context:
+                position += 1
+                continue
+            if word == "END":
+                following = tokens[position + 1] if position + 1 < len(tokens) else ""
+                if context[-1] == "pin" and following == pin:
+                    position += 1
+                elif context[-1] == "macro" and following == options.name:
+                    position += 1
+                context.pop()
+                position += 1
+                continue
+            statement = []
+            while position < len(tokens) and tokens[position] != ";" and tokens[position] not in ("PORT", "OBS"):
+                statement.append(tokens[position])
+                if statement[0] == "PIN" and len(statement) == 2:
+                    break
+                position += 1
+            if statement and statement[0] == "PIN":
+                pin = statement[1]
+                macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": [], "polygons": []}
+                context.append("pin")
+            elif position < len(tokens) and tokens[position] == "PORT":
+                context.append("port")
+            elif position < len(tokens) and tokens[position] == "OBS":
+                context.append("obstruction")
+            elif statement:
+                keyword = statement[0]
+                if keyword == "SIZE" and context[-1] == "macro":
+                    macro["size"] = (nm(statement[1]), nm(statement[3]))
+                elif keyword == "DIRECTION" and context[-1] == "pin":
+                    macro["pins"][pin]["direction"] = statement[1].lower()
+                elif keyword == "USE" and context[-1] == "pin":
+                    macro["pins"][pin]["use"] = statement[1]
+                elif keyword == "LAYER":
+                    layer = statement[1]
+                elif keyword == "RECT":
+                    box = tuple(nm(value) for value in statement[-4:])
+                    if context[-1] == "port":
+                        macro["pins"][pin]["shapes"].append((layer, box))
+                    elif context[-1] == "obstruction":
+                        macro["obstructions"].setdefault(layer, []).append(box)
+                elif keyword == "POLYGON" and context[-1] == "port":
+                    values = statement[3:] if statement[1] == "MASK" else statement[1:]
+                    macro["pins"][pin]["polygons"].append((layer, tuple(nm(value) for value in values)))
+                elif context[-1] == "port" and keyword != "CLASS":
+                    fault(f"{path}: pin {pin} has a {keyword} in its port, which is not read")
             position += 1
-        elif context[-1] == "macro" and following == options.name:
-            position += 1
-        context.pop()
-        position += 1
-        continue
-    statement = []
-    while position < len(tokens) and tokens[position] != ";" and tokens[position] not in ("PORT", "OBS"):
-        statement.append(tokens[position])
-        if statement[0] == "PIN" and len(statement) == 2:
-            break
-        position += 1
-    if statement and statement[0] == "PIN":
-        pin = statement[1]
-        macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": []}
-        context.append("pin")
-    elif position < len(tokens) and tokens[position] == "PORT":
-        context.append("port")
-    elif position < len(tokens) and tokens[position] == "OBS":
-        context.append("obstruction")
-    elif statement:
-        keyword = statement[0]
-        if keyword == "SIZE" and context[-1] == "macro":
-            macro["size"] = (nm(statement[1]), nm(statement[3]))
-        elif keyword == "DIRECTION" and context[-1] == "pin":
-            macro["pins"][pin]["direction"] = statement[1].lower()
-        elif keyword == "USE" and context[-1] == "pin":
-            macro["pins"][pin]["use"] = statement[1]
-        elif keyword == "LAYER":
-            layer = statement[1]
-        elif keyword == "RECT":
-            box = tuple(nm(value) for value in statement[-4:])
-            if context[-1] == "port":
-                macro["pins"][pin]["shapes"].append((layer, box))
-            elif context[-1] == "obstruction":
-                macro["obstructions"].setdefault(layer, []).append(box)
-    position += 1
+    except (IndexError, ValueError) as error:
+        fault(f"{path}: unreadable lef ({error!r})")
+    return macro
+
+
+macro = read_abstract(files["lef"])
 
 if macro["size"] is None:
     fault(f"{files['lef']}: no macro {options.name} with a SIZE")
@@ -285,6 +299,44 @@ for name in sorted(supply_pins):
 for name, pin in macro["pins"].items():
     if pin["use"] in ("POWER", "GROUND") and name not in supply_pins:
         fault(f"lef supply pin {name} is not in the pin table")
+
+# the abstract against the release that it replaces in the same slot
+def geometry(pin):
+    return Counter([(layer, "rect", box) for layer, box in pin["shapes"]] + [(layer, "polygon", points) for layer, points in pin["polygons"]])
+
+
+def shown(shapes):
+    shapes = sorted(shapes.elements())
+    words = [f"{layer} {'' if kind == 'rect' else 'polygon '}{' '.join(str(value / 1000) for value in values)}"
+             for layer, kind, values in shapes[:4]]
+    if len(shapes) > 4:
+        words.append(f"{len(shapes) - 4} more")
+    return ", ".join(words) or "nothing"
+
+
+if options.reference_lef:
+    before = faults
+    reference = read_abstract(options.reference_lef)
+    if reference["size"] is None:
+        fault(f"lef size: {options.reference_lef} has no macro {options.name} with a SIZE")
+    else:
+        if reference["size"] != macro["size"]:
+            fault(f"lef size {' x '.join(str(value / 1000) for value in reference['size'])} um in the reference, "
+                  f"{' x '.join(str(value / 1000) for value in macro['size'] or (0, 0))} um here")
+        for name in sorted(set(reference["pins"]) - set(macro["pins"])):
+            fault(f"lef pin {name} is missing, the reference has it")
+        for name in sorted(set(macro["pins"]) - set(reference["pins"])):
+            fault(f"lef pin {name} is not in the reference")
+        for name in sorted(set(macro["pins"]) & set(reference["pins"])):
+            old, new = reference["pins"][name], macro["pins"][name]
+            for key in ("direction", "use"):
+                if old[key] != new[key]:
+                    fault(f"lef pin {name} has {key} {new[key]}, {old[key]} in the reference")
+            old_shapes, new_shapes = geometry(old), geometry(new)
+            if old_shapes != new_shapes:
+                fault(f"lef pin {name} moved: {shown(old_shapes - new_shapes)} in the reference, {shown(new_shapes - old_shapes)} here")
+    if faults == before:
+        print(f"reference lef: {options.reference_lef}, size and {len(reference['pins'])} pins equal")
 
 # m1 to m7 carry the block's signals, m8 its inner straps and m9 the supply pins, so each is covered
 # whole; the parent's grid then stops at the macro and reaches the pins from above

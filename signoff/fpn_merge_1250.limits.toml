@@ -1,0 +1,79 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.800
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = ["feat_*", "skip_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["wgt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# the specification's memory powers, scaled from 1.125 to 1.25 GHz
+[power.macro_mw]
+fakeram_256x64 = 4.44
+fakeram_256x128 = 6.67
+fakeregfile_64x64 = 3.33
+
+[[goal]]
+figure = "pixel_cycles_at_4_lanes"
+value = "bench_pixel_cycles * bench_lanes / 4"
+max = 1120
+
+[[goal]]
+figure = "die_area_um2"
+min = 26943
+max = 26944

@@ -44,7 +44,7 @@ define layout_stage
 endef
 
 floorplan: synth
-	$(call layout_stage,floorplan,$(NETLIST),$(SDC_FILE) $(OUTLINE_DEF))
+	$(call layout_stage,floorplan,$(NETLIST),$(SDC_FILE) $(if $(OUTLINE_DEF),flow/outline.tcl $(OUTLINE_DEF)))
 	$(call layout_stage,pdn,$(RESULTS)/floorplan.odb,)
 	$(call layout_stage,scan_replace,$(RESULTS)/pdn.odb,)
 
@@ -135,13 +135,15 @@ views: eco-views
 # SIGNOFF_FLAGS such as --release or --record are passed on to the sign-off run
 SIGNOFF_FLAGS ?=
 
-# both configurations and the own checks on both layouts run, whichever fails
-signoff: gds base-views views
+# the three configurations and the own checks on the three layouts run, whichever fails
+signoff: gds base-views views grade-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SOURCE) || status=1; \
+	signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
 equivalence: global_place
@@ -192,6 +194,9 @@ ci:
 	$(MAKE) eco-bench-two-lanes eco-fault-tests
 	$(MAKE) global_place equivalence
 	$(MAKE) place early check-layout check-tests own-check-tests
+	$(MAKE) grade-sdc-check grade-design
+	signoff run signoff/$(GRADE_NAME).toml --only lock,design
+	$(MAKE) grade-early grade-check-layout grade-check-layout-test
 
 design-files: rtl/files.f
 	python3 -c 'import json; design = json.load(open("design.json")); \

@@ -209,8 +209,27 @@ foreach {iterm root} $memory_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# with a tolerance on the lead, a memory clocked too early gets a weaker buffer at its pin, one
+# step at a time, until it lies within half the tolerance
+if {[info exists ::env(MEMORY_CLOCK_LEAD_TOLERANCE)]} {
+  set tolerance $::env(MEMORY_CLOCK_LEAD_TOLERANCE)
+  foreach iterm $memory_buffers {
+    set name [pin_name $iterm]
+    set buffer [[driver_pin [$iterm getNet]] getInst]
+    foreach cell $::env(MEMORY_CLOCK_TRIM_BUFFERS) {
+      if {[arrival $name] >= $target - $tolerance / 2.0} break
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 foreach iterm $memory_buffers {
-  puts [format "memory clock %s: arrival %.1f ps, aim %.1f ps" [pin_name $iterm] [arrival [pin_name $iterm]] $target]
+  set name [pin_name $iterm]
+  puts [format "memory clock %s: arrival %.1f ps, lead %.1f ps, aim %.1f ps, buffer %s" $name [arrival $name] \
+    [expr {$register_mean - [arrival $name]}] $target [[[[driver_pin [$iterm getNet]] getInst] getMaster] getName]]
 }
 
 # port budgets follow the tree

@@ -21,15 +21,10 @@ set margin $::env(CORE_MARGIN)
 # its own netlist; its starting utilization is reported against CORE_UTILIZATION
 set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
 if {$outline_def ne ""} {
-  set file [open $outline_def]
-  set outline_text [read $file]
-  close $file
-  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $outline_text -> die_x die_y]} {
-    error "no DIEAREA in $outline_def"
-  }
-  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $outline_text -> outline_units]} {
-    error "no UNITS in $outline_def"
-  }
+  source flow/outline.tcl
+  set outline [read_outline $outline_def]
+  set outline_units [dict get $outline units]
+  lassign [dict get $outline die] die_x die_y
   set core_width [expr {double($die_x) / $outline_units - 2 * $margin}]
   set core_height [expr {double($die_y) / $outline_units - 2 * $margin}]
   puts [format "outline of %s: core %.3f x %.3f um, starting utilization %.1f%% against %s%%" $outline_def \
@@ -197,17 +192,11 @@ if {$outline_def eq ""} {
   place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.5
 } else {
   # each pin of the outline's floorplan at its place, on its layer, with its shape
-  set pins_section [string range $outline_text [string first "\nPINS " $outline_text] [string first "\nEND PINS" $outline_text]]
+  set to_um [expr {1.0 / $outline_units}]
   set placed 0
-  foreach {- name layer x1 y1 x2 y2 x y orient} [regexp -all -inline -- \
-      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;} \
-      $pins_section] {
-    if {$orient ne "N"} {
-      error "pin $name of $outline_def is placed $orient, not N"
-    }
-    set to_um [expr {1.0 / $outline_units}]
-    place_pin -pin_name $name -layer $layer \
-      -location [list [expr {($x + ($x1 + $x2) / 2.0) * $to_um}] [expr {($y + ($y1 + $y2) / 2.0) * $to_um}]] \
+  dict for {name pin} [dict get $outline pins] {
+    lassign $pin layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0 * $to_um}] [expr {($y1 + $y2) / 2.0 * $to_um}]] \
       -pin_size [list [expr {($x2 - $x1) * $to_um}] [expr {($y2 - $y1) * $to_um}]]
     incr placed
   }

@@ -9,7 +9,7 @@ GRADE_DESIGN = $(GRADE_BUILD)/design.json
 GRADE_MAKE = $(MAKE) -s SPEED_GRADE=$(GRADE) BUILD=$(GRADE_BUILD) SOURCE_ROOT=$(ECO_SOURCE)
 
 .PHONY: grade-sdc-check grade-design grade-synth grade-place grade-picture grade-cts grade-global-route grade-gds grade-views \
-  grade-routed-picture grade-own-checks grade-early
+  grade-routed-picture grade-own-checks grade-early grade-check-layout grade-check-layout-test
 
 # the grade's constraints are generated from release 1.1's and committed; the copy must match
 grade-sdc-check:
@@ -52,6 +52,25 @@ grade-routed-picture: grade-design floorplan
 
 grade-early: grade-place
 	signoff run signoff/$(GRADE_NAME).toml --early $(GRADE_BUILD)/layout/place.def
+
+# the floorplan check holds the grade to the base floorplan's die, pins and macros
+grade-check-layout: grade-place
+	@$(GRADE_MAKE) check-layout
+
+# and fails on an outline with scan_in[0] one track east and u_mbank2 mirrored
+GRADE_BAD_OUTLINE = $(GRADE_BUILD)/check_tests/outline.def
+
+grade-check-layout-test: grade-place
+	@mkdir -p $(dir $(GRADE_BAD_OUTLINE))
+	@sed -e '/^    - scan_in\[0\] /,/;/s/( 200316 42 ) N ;/( 200844 42 ) N ;/' \
+	  -e 's/^\(    - u_mbank2.u_macro fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) S ;/\1 FS ;/' \
+	  build/fpn_merge/layout/floorplan.def > $(GRADE_BAD_OUTLINE)
+	@scripts/expect_failure.sh env OUTLINE_DEF=$(GRADE_BAD_OUTLINE) scripts/check_layout.sh $(GRADE_BUILD)/layout/place.def $(GRADE_BUILD)/layout/scan_chains.txt > $(dir $(GRADE_BAD_OUTLINE))/outline.log 2>&1 \
+	  || { cat $(dir $(GRADE_BAD_OUTLINE))/outline.log; exit 1; }
+	@grep -q "FAULT: pin scan_in\[0\] is at {M5 200304 0 200328 84}, the outline's at M5 200832 0 200856 84" $(dir $(GRADE_BAD_OUTLINE))/outline.log \
+	  && grep -q "FAULT: macro u_mbank2.u_macro is at .* R180, the outline's at .* MX" $(dir $(GRADE_BAD_OUTLINE))/outline.log \
+	  || { echo "check-layout did not name the moved pin and the mirrored macro"; cat $(dir $(GRADE_BAD_OUTLINE))/outline.log; exit 1; }
+	@echo "ok: check-layout rejected an outline with scan_in[0] moved and u_mbank2 mirrored"
 
 # the grade's views, held to release 1.1's LEF: size, pins and supply pins
 grade-views: grade-gds eco-views

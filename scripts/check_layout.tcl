@@ -17,8 +17,52 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $used / $core_area}]
 puts "utilization [format %.1f $utilization]% of [format %.0f $core_area] um2"
-if {$utilization < $::env(CORE_UTILIZATION) - 1 || $utilization > $::env(MAX_PLACED_UTILIZATION)} {
-  fault "utilization [format %.1f $utilization]% lies outside $::env(CORE_UTILIZATION) to $::env(MAX_PLACED_UTILIZATION)%"
+set floor [expr {[info exists ::env(MIN_PLACED_UTILIZATION)] ? $::env(MIN_PLACED_UTILIZATION) : $::env(CORE_UTILIZATION) - 1}]
+if {$utilization < $floor || $utilization > $::env(MAX_PLACED_UTILIZATION)} {
+  fault "utilization [format %.1f $utilization]% lies outside $floor to $::env(MAX_PLACED_UTILIZATION)%"
+}
+
+# a layout in a given outline keeps its die, pins and macros
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+  source flow/outline.tcl
+  set outline [read_outline $::env(OUTLINE_DEF)]
+  if {[dict get $outline units] != $units} {
+    fault "$::env(OUTLINE_DEF) counts [dict get $outline units] units a micron, the layout $units"
+  }
+  if {[dict get $outline die] ne [list [$die dx] [$die dy]]} {
+    fault "die is [$die dx] x [$die dy], the outline's [join [dict get $outline die] { x }]"
+  }
+  set outline_pins [dict get $outline pins]
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {![dict exists $outline_pins $name]} {
+      fault "pin $name is not in the outline"
+      continue
+    }
+    set shapes {}
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$shapes ne [list [dict get $outline_pins $name]]} {
+      fault "pin $name is at $shapes, the outline's at [dict get $outline_pins $name]"
+    }
+    dict unset outline_pins $name
+  }
+  foreach name [dict keys $outline_pins] {
+    fault "pin $name of the outline is missing"
+  }
+  dict for {name place} [dict get $outline macros] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fault "macro $name of the outline is missing"
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+      fault "macro $name is at [$inst getLocation] [$inst getOrient], the outline's at $place"
+    }
+  }
+  puts "outline: [dict size [dict get $outline pins]] pins and [dict size [dict get $outline macros]] macros of $::env(OUTLINE_DEF) compared"
 }
 
 # macros: not rotated, flush with the north edge of the core or stacked below such a macro, halos clear of cells

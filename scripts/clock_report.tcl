@@ -83,12 +83,35 @@ foreach clock {clk cfg_clk} {
     lassign [summary $pins] count minimum mean maximum
     set skew [expr {$maximum - $minimum}]
     puts [format "  %-8s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind $count $minimum $mean $maximum $skew]
+    set mean_arrival($clock,$kind) $mean
     if {$maximum > $latency_limit} {
       fault "$clock $kind: insertion delay [format %.1f $maximum] ps is over [format %.1f $latency_limit] ps"
     }
     if {$kind eq "registers" && $skew > $skew_limit} {
       fault "$clock registers: skew [format %.1f $skew] ps is over [format %.1f $skew_limit] ps"
     }
+  }
+}
+
+# each memory clock pin's lead on the mean clk register, held to a tolerance where one is set
+set lead_target [expr {[info exists ::env(MEMORY_CLOCK_LEAD)] ? $::env(MEMORY_CLOCK_LEAD) : ""}]
+set lead_tolerance [expr {[info exists ::env(MEMORY_CLOCK_LEAD_TOLERANCE)] ? $::env(MEMORY_CLOCK_LEAD_TOLERANCE) : ""}]
+if {[info exists mean_arrival(clk,registers)]} {
+  set leads {}
+  puts [format "  %-32s %9s %9s" memory_clock_pin clock_ps lead_ps]
+  foreach pin [clock_sinks clk] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set lead [expr {$mean_arrival(clk,registers) - [get_property $pin arrival_max_rise]}]
+    lappend leads $lead
+    puts [format "  %-32s %9.1f %9.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] $lead]
+    if {$lead_tolerance ne "" && abs($lead - $lead_target) > $lead_tolerance} {
+      fault "memory clock [get_full_name $pin]: lead [format %.1f $lead] ps lies outside $lead_target +- $lead_tolerance ps"
+    }
+  }
+  if {[llength $leads]} {
+    set leads [lsort -real $leads]
+    puts [format "clock leads of the memories %.1f to %.1f ps%s" [lindex $leads 0] [lindex $leads end] \
+      [expr {$lead_tolerance ne "" ? ", target $lead_target +- $lead_tolerance ps" : ""}]]
   }
 }
 

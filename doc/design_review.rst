@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, the plan was changed, and the change is part of ``doc/plan.rst`` and ``doc/interface.rst``. The last column names the bench run (``+test=NAME``), assertion or report that covers it.
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan, and each later change of the architecture was reviewed again before its design work. Each finding below was worked through a concrete case, the plan was changed, and the change is part of ``doc/plan.rst`` and, where it touches the ports or registers, ``doc/interface.rst``. The last column names the bench run (``+test=NAME``), assertion, check or run record that covers it.
 
 First review
 ------------
@@ -90,3 +90,41 @@ E3    medium    With a reset on the ``clk`` flags, ``rst_n`` in the last     The
 ====  ========  ===========================================================  ==================================================  ===================================
 
 Checked and found to hold: ``running`` falls at least 190 ``clk`` cycles after the last requantization, so the copy at DONE is safe; ``in_image`` gates every output byte of both units, column -1 of strip 0, surplus strips and the unused 2-lane columns included; merge stage 7 is 675 ps with 170 ps of slack, and the largest register fanout in the touched stages is 17 of 24.
+
+Review of the speed grade
+-------------------------
+
+The 1.25 GHz grade of release 1.2 was reviewed against the requirements, the plan and the measured figures of release 1.1, across ordinary operation, limits and mode changes, and the budgets.
+
+====  ========  ===========================================================  ==================================================  ========================================
+#     severity  failing case                                                 fix                                                 covered by
+====  ========  ===========================================================  ==================================================  ========================================
+G1    high      The grade's limits stood outside the lock. Had the best of   The grade's limits are locked as the release's      sign-off of ``fpn_merge_1250`` against
+                three attempts reached 820 ps, a limits file at 820 ps       are, and ``clk`` stays at 800 ps. A miss is listed  ``signoff/fpn_merge_1250.limits.toml``
+                would have passed, and a macro with about 20 ps of negative  as open with its worst slack at 800 ps, and the     (``runs/release-1.2.rst``)
+                setup slack at 800 ps would have gone into an 800 ps slot    grade is then not signed off.
+                as signed off.
+G2    high      The speed-up was scoped to paths within 47 ps of the         Scope is every endpoint with less than 89 ps of     count in ``runs/grade_1250.rst`` (``make
+                period. Every path loses 89 ps at 800 ps, so a stage with    slack in release 1.1, the fixed-latency stages      slack-scope`` on release 1.1); the
+                80 ps of slack in release 1.1 ends 9 ps short, and every     included. The cells on their worst paths are        grade's first placed run, judged by path
+                judged stage above about 755 ps fails, which is nearly all   counted before the first run, so that the SLVT      class (same file)
+                of both fixed-latency paths.                                 they need is known to fit 25%.
+G3    medium    The outline is fixed at 26,220 um2 of core with 5,852 um2    The outline stays as fixed at RTL freeze from 53%.  floorplan check on
+                of macros, and a grade netlist with 5% more cell area than   The grade's starting utilization is reported        ``build/fpn_merge_1250`` (``make
+                the frozen one starts at about 54.5% in it. The floorplan    against 53%, speed is taken from Vt before area,    grade-check-layout``), seen to fail on a
+                derived its core from the synthesized area at 53%, so the    and the grade's floorplan check holds it to the     moved pin and a mirrored macro (``make
+                grade would have got a larger die and moved pins, and the    base's die, pins and macros with its own            grade-check-layout-test``)
+                floorplan check, which compared no die or pin positions,     utilization window.
+                would have passed it.
+G4    medium    Memory stages were budgeted with one 100 ps lead and no      The memory clock lead is a clock-tree target of     clock report of the grade (lead of each
+                launching clock-to-output. Release 1.1's leads spread from   100 +- 15 ps at SS. Writes are budgeted at the      memory clock pin, fails outside
+                76 to 161 ps. A write into a memory with the 161 ps lead     longest lead with clock-to-output and OCV, reads    100 +- 15 ps); routed memory-path slacks
+                must arrive by 800 - 161 - 55 - 27 = 557 ps less the         at the shortest, and the figures are marked as      in ``runs/grade_1250.rst``
+                launching clock-to-output, and the merged-bank write is one  estimates.
+                such stage.
+G5    medium    The fallback RTL change was checked only against the cycle   An RTL change for the grade is held to the cycle    fixed-latency report of the grade
+                bounds and the bench. Splitting an 820 ps stage in the       bounds, the 24 loads and every judged stage         (``runs/fixed_latency_1250.rst``). No
+                middle gives two stages of about 435 ps, under the 480 ps    between 480 ps and its setup limit after routing.   RTL change was needed, and the grade
+                floor of the 60% rule, and the patch would have passed       A new stage takes logic from its neighbours.        closed on release 1.1's RTL as it is.
+                every listed check.
+====  ========  ===========================================================  ==================================================  ========================================

@@ -204,14 +204,125 @@ Setup is met at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty; hold is
 Changes after release 1.0
 -------------------------
 
-Release 1.0 is the block as signed off on run 13, and its RTL stays as it was released, so that ``make`` rebuilds its database exactly. A later change is made as an ECO: its RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy, the patched copy is synthesized for the equivalence proof, and a script makes the change on the routed database of release 1.0. Each ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own goals.
+Release 1.0 is the block as signed off on run 13, and its RTL stays as it was released, so that ``make`` rebuilds its database exactly. A later change of the function is made as an ECO: its RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy, the patched copy is synthesized for the equivalence proof, and a script makes the change on the routed database of release 1.0. Each ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own goals.
 
 =======  ==================================================================================  ======================================
 release  change                                                                              made by
 =======  ==================================================================================  ======================================
 1.0.1    testbench runs shortened for the gate-level time-out; design and layout unchanged   testbench only
 1.1      STATUS bits 5 and 6, MERGE_SAT and SMOOTH_SAT (ECO 1)                               ``eco/eco1_rtl.patch``, ``flow/eco1.tcl``
+1.2      speed grade at 1.25 GHz, release 1.1 built again with ``clk`` at 800 ps             ``grade/grade_1250.mk``, ``flow/grade_1250.mk``
 =======  ==================================================================================  ======================================
 
 ECO 1 adds four flops and the gates that set them. No cell of release 1.0 moves, and the pins, their order and the outline stay. The new ``clk`` flags are clocked from leaf nets of their units' root gates, the ``cfg_clk`` copies from a leaf net at ``u_cfg``, and all four are scan flops stitched into the existing chains. The fixed-latency paths are unchanged apart from the extra loads of the requantizer saturation logic, and keep their fanout and stage rules.
 
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The NPU's faster bin runs its core clock at 1.25 GHz. Its engine, release 1.2, is the function of release 1.1 implemented again at an 800 ps ``clk`` period as a drop-in for the same slot. The outline, the pins (names, edges, layers, positions and order), the macro set and the supply pins are those of release 1.1, and the hand-off views keep the cell name ``fpn_merge``. The NPU's floorplan and top-level routing stay as they are. A faster clock needs its own synthesis, placement and clock tree, and the grade is therefore a whole implementation rather than an ECO. Its source is the patched copy of release 1.1 (the locked RTL with ``eco/eco1_rtl.patch``), taken unchanged. Releases 1.0 and 1.1 stay buildable and signed off as they are.
+
+=======================  ================================================================
+item                     grade
+=======================  ================================================================
+configuration            ``fpn_merge_1250`` in ``signoff/fpn_merge_1250.toml``
+limits                   ``signoff/fpn_merge_1250.limits.toml``, locked
+settings                 ``flow/grade_1250.mk``
+make targets             ``grade/grade_1250.mk`` (``grade-synth`` to ``grade-views``)
+functional constraints   ``constraints/func_1250.sdc``
+build folder             ``build/fpn_merge_1250``
+=======================  ================================================================
+
+``scripts/grade_sdc.py`` writes ``constraints/func_1250.sdc`` from ``constraints/func.sdc``. The ``clk`` period, the ``rst_n`` release bound and the bounds of both crossing directions take 800 ps, and every other line stays as it is. ``make grade-sdc-check`` fails when the committed file differs from the script's output. The ``shift`` mode keeps ``constraints/shift.sdc``.
+
+The grade's limits are the specification's with the changes below, and they are locked as the release's are. The period is the grade's target and is never raised. A grade that misses 800 ps is listed as open with its worst slack at 800 ps and is not signed off.
+
+========================================  ===================================  =========================================
+limit                                     release 1.1                          grade
+========================================  ===================================  =========================================
+``clk`` period in ``func``                889 ps                               800 ps
+macro power for the IR drop               4, 6 and 3 mW                        4.44, 6.67 and 3.33 mW
+port registers' clock arrival             within 44.5 ps of the mean           within 40 ps
+clock tree at SS                          insertion below 444 ps,              insertion below 400 ps,
+                                          register skew below 89 ps            register skew below 80 ps
+stage use on the fixed-latency paths      at least 533 ps                      at least 480 ps
+========================================  ===================================  =========================================
+
+Every other limit is unchanged. Among them are the ``cfg_clk`` and ``shift`` periods, the uncertainties of 27 and 8 ps, the port budgets in ps, the outline and its die area, 3% static IR drop, 25% SLVT, 15% idle power, 24 loads, the latency bounds of 8 and 11 cycles and 1,120 cycles a pixel.
+
+Setup budget
+~~~~~~~~~~~~
+
+Moving ``clk`` from 889 to 800 ps takes 89 ps from every path, because the setup uncertainty (27 ps), the setup times and the OCV derates (5%, and 10% on the typical-only memory views) do not shrink with the period. Every endpoint with less than 89 ps of setup slack in release 1.1 fails at 800 ps as it stands and needs the difference back. The worst routed path of release 1.1 had +35.7 ps at SS, so it needs 53 ps.
+
+The endpoints in scope were counted before the grade's first run, on the routed SS layout of release 1.1, with ``make slack-scope SCOPE_SLACK=89`` on release 1.1's build. The count stands in ``runs/grade_1250.rst``.
+
+=====================================  =========
+path class (endpoint)                  endpoints
+=====================================  =========
+merge requantizer products             70
+output requantizer products            60
+smoothing products                     23
+smoothing adder tree                   18
+other                                  40
+total                                  211
+=====================================  =========
+
+The worst paths of these endpoints hold 1,642 cells, of which 738 are LVT, 333 RVT and 571 SLVT. With every one of them at SLVT the block stays well within the 25% limit:
+
+============================================  ==========  =========
+SLVT cells                                    cells       share
+============================================  ==========  =========
+release 1.1                                   5,905       10.2%
+release 1.1 with every path cell at SLVT      6,976       12.1%
+============================================  ==========  =========
+
+Shares are of release 1.1's 57,684 cells. Speed is taken from threshold voltage before area, because a Vt swap costs no area in an outline that is not reopened. Upsizing and restructuring are spent only on paths that still fail after the swap. SLVT stays at most 25% of the cells in every netlist of the flow.
+
+Ports
+~~~~~
+
+The port budgets keep their values in ps, because the fabric and the wires outside the macro do not shrink with the clock. Counted from the mean ``clk`` register arrival and less the 27 ps uncertainty, they leave the macro these times:
+
+=======================  ======  =========================  ===============================================
+port                     budget  left in the macro          used for
+=======================  ======  =========================  ===============================================
+feature and skip inputs  400 ps  800 - 400 - 27 = 373 ps    wire and the capture flop's setup
+weight inputs            490 ps  800 - 490 - 27 = 283 ps    wire and the capture flop's setup
+outputs                  445 ps  800 - 445 - 27 = 328 ps    clock-to-output, port buffer and wire
+=======================  ======  =========================  ===============================================
+
+The port flops stay at their edges as in release 1.1. Their clock must arrive within 40 ps of the mean register arrival (5% of the period), which the sign-off holds. The register port keeps 1.6 ns each way on ``cfg_clk``.
+
+Memories
+~~~~~~~~
+
+The memories stay clocked ahead of the registers. In the grade their lead on the mean ``clk`` register arrival is a target of the clock tree with a tolerance, 100 +- 15 ps at SS (``MEMORY_CLOCK_LEAD_TOLERANCE`` in ``flow/grade_1250.mk``). The tree builder gives a memory that comes out early a weaker buffer at its clock pin. The clock report lists the lead of every memory clock pin and fails one outside the tolerance. Release 1.1's leads spread from 76 to 161 ps, which the write stages cannot afford at 800 ps.
+
+The budgets rest on the typical-only SRAM views with their 10% derate and are estimates.
+
+================  ============  ===============
+SRAM figure       typical view  with 10% derate
+================  ============  ===============
+clock-to-output   218 ps        240 ps
+setup             50 ps         55 ps
+================  ============  ===============
+
+A write stage is budgeted at the longest lead, 115 ps, and keeps 800 - 115 - 55 - 27 = 603 ps. Less the launching flop's clock-to-output and the OCV on the unshared clock path, about 540 ps remain for logic and wire. A read stage is budgeted at the shortest lead, 85 ps, and keeps 800 + 85 - 240 - 27 = 618 ps less the capture flop's setup.
+
+Clock tree and fixed-latency paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report holds the routed tree at SS to the same shares of the period as in release 1.1. The insertion delay at every register and memory clock pin must stay below 400 ps (half the period), and the skew between the ``clk`` registers below 80 ps (a tenth). The stage report judges every stage of both fixed-latency paths against 60% of the period, 480 ps. No register on the paths may drive more than 24 loads, and the RTL keeps 6 cycles on the smoothing path and 9 on the merge, within the bounds of 8 and 11. Hold is met at SS and FF with 8 ps as before, and the scan chains are ordered again on the grade's own tree.
+
+The grade is built from release 1.1's RTL unchanged. An RTL change for it needs a routed path report that shows a stage which no layout fix closes. Such a change is a patch of its own on the patched copy, passes the same testbench and gets its own design review. It is held to the cycle bounds, the 24 loads and every judged stage between 480 ps and its setup limit after routing. Splitting an 820 ps stage in the middle gives two stages of about 435 ps, under the 480 ps floor, so a new stage must also take logic from its neighbours.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The specification gives the macro powers for 1.125 GHz. For the static IR drop the grade scales them with the clock to 4.44 mW for each 256x64, 6.67 mW for the 256x128 and 3.33 mW for each 64x64, 42.2 mW together. Switching power rises about 11% at the same activity, and static IR drop moves from release 1.1's 1.98% towards about 2.2% of the 3% limit. That figure is an estimate, and the grade's own comes from its sign-off run. The idle ratio stays near release 1.1's 6.6% (limit 15%), because idle and full-load power both scale with the clock.
+
+Outline
+~~~~~~~
+
+The outline is the one fixed at RTL freeze from 53% starting utilization and is not reopened. Its core is 204.876 x 127.980 um (26,220 um2), of which the macros take 5,852 um2. The grade's netlist synthesized at 800 ps has 51,456 cells and 14,043 um2 with the macros, a starting utilization of 53.6% against those 53%. The grade's floorplan takes the die and the pins from the base floorplan, which release 1.1 kept (``OUTLINE_DEF`` in ``flow/grade_1250.mk``), and places the macros as the base does. The floorplan check of the grade (``make grade-check-layout``) compares the die, the signal pins and the macros with the base floorplan and holds the placed utilization to its own window, from 52.6% (a point under the grade's start) to 75%. ``make grade-check-layout-test`` shows it failing on an outline with one pin moved and one macro mirrored. The grade's LEF is compared with release 1.1's for size, pins and supply pins.

@@ -9,7 +9,7 @@ GRADE_DESIGN = $(GRADE_BUILD)/design.json
 GRADE_MAKE = $(MAKE) -s SPEED_GRADE=$(GRADE) BUILD=$(GRADE_BUILD) SOURCE_ROOT=$(ECO_SOURCE)
 
 .PHONY: grade-sdc-check grade-design grade-synth grade-place grade-picture grade-cts grade-global-route grade-gds grade-views \
-  grade-routed-picture grade-own-checks grade-early grade-check-layout grade-check-layout-test
+  grade-routed-picture grade-own-checks grade-early grade-check-layout grade-check-layout-test grade-reports
 
 # the grade's constraints are generated from release 1.1's and committed; the copy must match
 grade-sdc-check:
@@ -81,3 +81,10 @@ grade-write-views:
 
 grade-own-checks:
 	@$(GRADE_MAKE) own-checks CHECK_SOURCE=$(ECO_SOURCE) POWER_BENCH_ARGS=+period_ns=$(GRADE_PERIOD_NS)
+
+# the grade's fixed-latency and power reports in runs/, from its last own checks
+grade-reports:
+	@$(GRADE_MAKE) latency-report LATENCY_REPORT=runs/fixed_latency_$(GRADE).rst \
+	  REPORT_COMMAND='make grade-own-checks; make grade-reports RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'
+	@$(GRADE_MAKE) power-summary POWER_SUMMARY=runs/power_$(GRADE).rst POWER_LIMITS=signoff/$(GRADE_NAME).limits.toml \
+	  CHECK_SOURCE=$(ECO_SOURCE) REPORT_COMMAND='make grade-own-checks; make grade-reports RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the layout from the placed database, with the RTL and synthesis of
-``runs/lanes.rst``, but for run 14, which starts from the routed database of run 13. Setup is
+``runs/lanes.rst``, but for run 14, which starts from the routed database of run 13, and runs
+15 and 16, the 1.25 GHz grade, which start from release 1.1's RTL synthesized at 800 ps. Setup is
 the worst slack at SS and hold the worst at SS and FF, over both modes, on extracted wires from
 detailed routing on (on global routes and placement before). Overflow is the count of
 global-route edges over their capacity less the 25% adjustment; every such edge still had free
@@ -26,6 +27,8 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 12   GDS, rail ends clear of straps  +20.2 ps         0         +11.4 ps   +4.6 ps        83        0           16,076    ``macro_supply.rst``
 13   GDS, memory clocks, chains      +35.7 ps         0         +16.6 ps   +4.8 ps        127       0           15,745    ``closure.rst``
 14   GDS, ECO 1 on run 13            +35.7 ps         0         +16.8 ps   +4.9 ps        not run   0           15,755    ``eco1.rst``
+15   GDS, grade at 800 ps            +29.0 ps         0         +29.9 ps   +10.3 ps       157       0           16,015    ``grade_1250.rst``
+16   GDS, grade, memory lead target  +24.9 ps         0         +30.8 ps   +9.7 ps        158       0           15,997    ``grade_1250.rst``
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
 Runs 3, 7, 8, 9, 10, 12, 13 and 14 went through the whole sign-off (``signoff.rst``, and
@@ -73,3 +76,8 @@ Run 13 (flow of commit ``85c993a``) mirrors the macros so that their clock pins 
 rows, clocks the memories ahead of the registers and orders the shift links by clock
 arrival after the tree (``closure.rst``). It halved the hold buffers and the register skew.
 The crossing list was narrowed on run 12's layout (``crossings.rst``).
+
+Runs 15 and 16 are the speed grade of release 1.2, ``build/fpn_merge_1250``, timed at an
+800 ps ``clk`` with the grade's constraints (``grade_1250.rst``). They share synthesis and
+placement, and run 16 holds the memory clocks' lead to 100 +- 15 ps in the clock tree stage
+(commit ``8991a6c``). Their figures are from the final stage logs.

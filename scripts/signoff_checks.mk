@@ -102,12 +102,14 @@ stage-report:
 RUN_NAME ?=
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 LATENCY_REPORT ?= runs/fixed_latency.rst
+# the commands that a generated report names as its source
+REPORT_COMMAND ?= make own-checks; make $@ RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)
 
 latency-report:
 	@[ -n "$(RUN_NAME)" ] || { echo "latency report: RUN_NAME names no run"; exit 1; }
 	@python3 scripts/fixed_latency_report.py --stages $(CHECKS)/stage_report/stages.txt --log $(CHECKS)/stage_report/report.log \
 	  --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --output $(LATENCY_REPORT) \
-	  --command 'make own-checks; make latency-report RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'
+	  --command '$(REPORT_COMMAND)'
 
 # the routed database at SS; insertion delay and register skew as shares of each clock's period
 CLOCK_DB ?= $(STAGE_DB)
@@ -178,12 +180,13 @@ power-report:
 
 # the power check's tables of the last own checks as runs/power.rst, for the named run
 POWER_SUMMARY ?= runs/power.rst
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 
 power-summary:
 	@[ -n "$(RUN_NAME)" ] || { echo "power summary: RUN_NAME names no run"; exit 1; }
-	@python3 scripts/power_summary.py --tables $(CHECKS)/power --limits signoff/$(DESIGN).limits.toml --rtl rtl/$(DESIGN).sv \
+	@python3 scripts/power_summary.py --tables $(CHECKS)/power --limits $(POWER_LIMITS) --rtl $(CHECK_SOURCE)/rtl/$(DESIGN).sv \
 	  --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --output $(POWER_SUMMARY) \
-	  --command 'make own-checks; make power-summary RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'
+	  --command '$(REPORT_COMMAND)'
 
 # instances by class, and what each hold buffer protects
 INSTANCE_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)

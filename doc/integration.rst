@@ -169,6 +169,26 @@ cell         instance name as in the netlist, cell, clock, kind (``inverting`` o
 
 ASAP7's scan flops have only QN, so each flop inverts (kind ``inverting``), and a chain is ``inverted`` when ``scan_out`` gives the complement of the bit shifted in after as many cycles as the chain has flops, ``true`` otherwise. Chain 0 starts with the ``cfg_clk`` flops and passes to ``clk`` through the lockup latch ``scan_lockup_0`` (kind ``lockup``), which is open while ``cfg_clk`` is low and adds no shift cycle. The other chains are on ``clk`` alone. The views check traces every chain through the netlist's buffers and inverters and compares its cells, clocks, length and polarity with the file. On release 1.1 (*views check*) chains 0 and 4 have 989 flops, chains 1 to 3 and 5 have 987, and these six are inverted; chains 6 to 11 have 986 and are true. Chain 0 holds the 138 ``cfg_clk`` flops and 851 on ``clk``. Release 1.0 has 987 flops in chains 0 and 4 and 136 ``cfg_clk`` flops.
 
+Speed grade at 1.25 GHz
+-----------------------
+
+Release 1.2 is the engine for the NPU's faster bin, release 1.1's function built again for a ``clk`` of 800 ps. It drops into the same slot. The cell name, the outline, the pins (names, directions, layers, shapes and positions), the supply straps and the macro set are those of release 1.1, so the placement, keep-outs, channels, origins and supply connection above hold unchanged, and so do the pin table, the resets, the register map and the chain file's format. The views check of the grade compares its LEF with release 1.1's and fails on any difference in size, pins or supply pins (*views check*: "size and 440 pins equal").
+
+``make grade-views`` writes the grade's hand-off set into ``build/fpn_merge_1250/views/``, with the same files as above. The functional SDC is a copy of ``constraints/func_1250.sdc``, which differs from release 1.1's only in the ``clk`` period and the three bounds that follow it. The timing models, netlist, SPEF, chain file and GDS are new.
+
+To use the grade, the NPU takes the grade's Liberty at SS and FF in place of release 1.1's, runs ``clk`` at 800 ps, and balances its tree against the grade's insertion delays:
+
+===========  ====================  ====================  ====================  ====================
+clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
+===========  ====================  ====================  ====================  ====================
+``clk``      173.2 to 315.8 ps     110.6 to 188.1 ps     422.3 to 466.2 ps     235.3 to 268.4 ps
+``cfg_clk``  86.8 to 103.5 ps      55.7 to 63.4 ps       255.5 to 292.3 ps     133.1 to 149.0 ps
+===========  ====================  ====================  ====================  ====================
+
+The figures are those of the grade's models, for a transition of 20 ps at the clock pin and 10 fF on the outputs (*views check*, run 16). The port budgets keep their values in ps, counted from the mean clock arrival at the port registers, because the fabric and the wires outside the block do not shrink with the clock. At 800 ps a feature or skip input therefore leaves the block 373 ps, a weight input 283 ps and an output 328 ps, after the 27 ps of uncertainty.
+
+The grade's chains have 987 flops (chains 0 to 9) and 986 (chains 10 and 11), and chain 0 holds the 138 ``cfg_clk`` flops. The block met setup at SS by +19.9 ps and hold by +9.0 ps at FF, and its static IR drop is 2.19% on VDD and 2.08% on VSS, so the NPU keeps 0.81% and 0.92% of the 3% budget over a copy (sign-off of run 16, ``runs/release-1.2.rst``). At TT with the workload at 1.25 GHz the standard cells take 24.452 mW at full load and 1.706 mW at idle (``runs/power_1250.rst``), and the SRAMs are specified at 42.2 mW, scaled with the clock.
+
 Estimates
 ---------
 

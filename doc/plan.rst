@@ -297,7 +297,7 @@ The port flops stay at their edges as in release 1.1. Their clock must arrive wi
 Memories
 ~~~~~~~~
 
-The memories stay clocked ahead of the registers. In the grade their lead on the mean ``clk`` register arrival is a target of the clock tree with a tolerance, 100 +- 15 ps at SS (``MEMORY_CLOCK_LEAD_TOLERANCE`` in ``flow/grade_1250.mk``). The tree builder gives a memory that comes out early a weaker buffer at its clock pin. The clock report lists the lead of every memory clock pin and fails one outside the tolerance. Release 1.1's leads spread from 76 to 161 ps, which the write stages cannot afford at 800 ps.
+The memories stay clocked ahead of the registers. In the grade their lead on the mean ``clk`` register arrival is a target of the clock tree with a tolerance, 100 +- 15 ps at SS (``MEMORY_CLOCK_LEAD_TOLERANCE`` in ``flow/grade_1250.mk``). The tree builder gives a memory that comes out early a weaker buffer at its clock pin. The clock report lists the lead of every memory clock pin and fails one outside the tolerance. In release 1.1 a memory led the latest register by 76 ps at least and the earliest by 161 ps at most (91.0 to 133.9 ps on the mean), which the write stages cannot afford at 800 ps.
 
 The budgets rest on the typical-only SRAM views with their 10% derate and are estimates.
 

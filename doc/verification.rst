@@ -307,6 +307,11 @@ The bad input of ``views-check`` is an abstract with a renamed pin and a pin mov
 
 The SLVT share is checked after synthesis and after the final stage (``scripts/vt_share.sh``), and the placed fanout, floorplan and scan structure by ``make check-fanout`` and ``make check-layout`` in CI.
 
+Speed grade
+-----------
+
+The 1.25 GHz grade runs the locked bench and the ECO's bench patch as they are, with ``+period_ns=0.8`` added to each of the twelve runs in its ``design.json`` (``scripts/eco_design.py --period-ns``). All twelve passed on the RTL and on both netlists at 800 ps in the grade's sign-off, and the longest final-netlist run took 139 s of CPU. At 800 ps the two clocks run at exactly 5 to 1, so every ``cfg_clk`` edge falls at one phase of ``clk``, and ``done_race`` and the cuts meet the setting edge at that phase alone. The own checks run on the grade's layout with ``make grade-own-checks``, whose power check runs the workload at 800 ps. Its floorplan check compares the die, pins and macros with the base floorplan (``make grade-check-layout``), and ``make grade-check-layout-test`` gives it an outline with a moved pin and a mirrored macro. The views check compares the grade's LEF with release 1.1's, and ``own-check-tests`` gives it a reference with ``out_tvalid`` one track north.
+
 Known weaknesses
 ----------------
 

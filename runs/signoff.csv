@@ -19,6 +19,26 @@ fpn_merge,setup_slack_ns,0.042355
 fpn_merge,synth_cells,49902
 fpn_merge,timed_endpoints,52723
 fpn_merge,wire_length_um,344975
+fpn_merge_1250,bench_idle_end_ns,218849
+fpn_merge_1250,bench_idle_start_ns,212449
+fpn_merge_1250,bench_lanes,4
+fpn_merge_1250,bench_load_end_ns,159436
+fpn_merge_1250,bench_load_start_ns,55412
+fpn_merge_1250,bench_pixel_cycles,1095
+fpn_merge_1250,cell_area_um2,10060.8
+fpn_merge_1250,core_area_um2,26220
+fpn_merge_1250,die_area_um2,26943.7
+fpn_merge_1250,excepted_endpoints,136
+fpn_merge_1250,exceptions,12
+fpn_merge_1250,hold_slack_ns,0.008968
+fpn_merge_1250,max_delays_ns,4.8
+fpn_merge_1250,period_ns,0.8
+fpn_merge_1250,pixel_cycles_at_4_lanes,1095
+fpn_merge_1250,power_mw,111.654
+fpn_merge_1250,setup_slack_ns,0.019861
+fpn_merge_1250,synth_cells,51446
+fpn_merge_1250,timed_endpoints,52738
+fpn_merge_1250,wire_length_um,351362
 fpn_merge_eco1,bench_idle_end_ns,243122
 fpn_merge_eco1,bench_idle_start_ns,236010
 fpn_merge_eco1,bench_lanes,4

@@ -19,6 +19,8 @@ release  commit                      change                                     
 1.1.2    ``d0dc9a9``                 the bench cases dropped in 1.0.1 and 1.1.1       record run of ``d0dc9a9``: ``fpn_merge`` 29 passed,
                                      back in the sign-off's runs                      ``fpn_merge_eco1`` 30 passed; release runs:
                                      (``runs/release-1.1.2.rst``)                     ``fpn_merge`` 30 and ``fpn_merge_eco1`` 31 passed
+1.2      ``82cb1e6``                 the 1.25 GHz grade of release 1.1, run 16,       record run of ``0d56468``: ``fpn_merge_1250`` 28
+                                     in the same outline (``runs/release-1.2.rst``)   passed; release run: 29 passed
 =======  ==========================  ===============================================  ====================================================
 
 The record run is ``make signoff`` with ``--record`` in ``SIGNOFF_FLAGS``, from a clean clone in an empty build folder. It builds the layouts, runs the whole sign-off and writes ``signoff.csv``. The release run is ``signoff run`` with ``--release`` on that build, checked out at the release commit, and compares the figures with the record.
@@ -59,3 +61,8 @@ Release 1.1.2
 -------------
 
 Release 1.1.2 is commit ``d0dc9a9``. It changes the bench of release 1.0, the ECO's bench patch, the fault tests and the documents, and the layouts and views are those of release 1.1. ``done_race`` writes DONE one and two edges after the setting edge again, and the ECO's three ``rst_n`` cuts run in the sign-off's bench (``done_race``, ``odd_height`` and ``two_channels``), each with the outcome that the interface fixes. The record run from a clean clone of ``d0dc9a9`` took 76 minutes, and both release runs passed on that build. The longest final-netlist run took 375 s of CPU (``release-1.1.2.rst``). CI passed on ``5e16619`` in a clean clone in 1,022 s.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``82cb1e6``, the speed grade for the NPU's faster bin. It is release 1.1's RTL built again at an 800 ps ``clk`` (``signoff/fpn_merge_1250.toml``, ``build/fpn_merge_1250``), in release 1.1's outline and with its pins, macros and supply pins, and its LEF equals release 1.1's in size and pins. It closed on release 1.1's RTL with no change, at the second run of the layout (``grade_1250.rst``). The record run from a clean clone of ``0d56468`` took 165 minutes for the three configurations and passed each, and the grade's release run on that build passed in 43 minutes.

@@ -26,8 +26,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# fine clock gates below the unit gates of the rtl
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# fine clock gates below the unit gates of the rtl; a build may name its own gate and bank sizes
+set gate_cell ICGx1_ASAP7_75t_R
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_cell $::env(CLOCK_GATE_CELL)
+  unset_dont_use $gate_cell
+}
+set gating [list -cells $gate_cell -min_bits 4]
+if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne ""} {
+  lappend gating -max_bits $::env(CLOCK_GATE_MAX_BITS)
+}
+set_clock_gating {*}$gating
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 

@@ -8,6 +8,10 @@ include tools/tools.mk
 ifneq ($(SPEED_GRADE),)
 include flow/grade_$(SPEED_GRADE).mk
 endif
+# a variant's own settings over release 1.1's, such as release 1.3's power recovery
+ifneq ($(VARIANT),)
+include flow/$(VARIANT).mk
+endif
 
 BUILD = build/$(DESIGN)
 SYNTH_DIR = $(BUILD)/synth
@@ -16,7 +20,8 @@ REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 STAGE = flow/stage.sh
-SETTINGS = flow/config.mk tools/tools.mk flow/read_design.tcl $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).mk)
+SETTINGS = flow/config.mk tools/tools.mk flow/read_design.tcl $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).mk) \
+  $(if $(VARIANT),flow/$(VARIANT).mk)
 RTL = $(SOURCE_ROOT)/rtl/files.f $(addprefix $(SOURCE_ROOT)/,$(shell cat $(SOURCE_ROOT)/rtl/files.f 2>/dev/null))
 
 export TOP = $(DESIGN)
@@ -25,6 +30,7 @@ export SDC_FILE ?= constraints/func.sdc
 export RESULTS REPORTS
 
 .PHONY: all synth floorplan global_place place picture equivalence early check-fanout check-layout check-tests design-files ci clean routed-picture \
+  ci-bench ci-eco ci-layout ci-releases \
   bench-two-lanes \
   cts global_route route fill eco final gds base-views views signoff
 all: place picture
@@ -72,7 +78,7 @@ routed-picture: gds
 	@echo "picture: $(RESULTS)/final.png"
 
 # clock tree to gds; these stages time both modes at both corners
-LATE_SETTINGS = $(SETTINGS) flow/closing.mk flow/scenes.tcl flow/report_timing.tcl $(PNR_SETTINGS) \
+LATE_SETTINGS = $(SETTINGS) flow/closing.mk flow/scenes.tcl flow/report_timing.tcl flow/memory_lead.tcl $(PNR_SETTINGS) \
   $(SDC_FILE) constraints/shift.sdc
 VIEWS = $(BUILD)/views
 
@@ -135,16 +141,46 @@ views: eco-views
 # SIGNOFF_FLAGS such as --release or --record are passed on to the sign-off run
 SIGNOFF_FLAGS ?=
 
-# the three configurations and the own checks on the three layouts run, whichever fails
-signoff: gds base-views views grade-views
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SOURCE) || status=1; \
-	signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) grade-own-checks || status=1; \
+# the layouts of the four releases are built one after the other, then the four configurations'
+# sign-offs and the own checks on their layouts run in SIGNOFF_STREAMS streams side by side, each
+# sign-off on SIGNOFF_CORES cores, whichever fails
+SIGNOFF_STREAMS ?= 2
+SIGNOFF_CORES ?= 7
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_$(ECO) $(GRADE_NAME) $(LP_NAME)
+SIGNOFF_STATUS = build/signoff_status
+
+signoff:
+	@$(MAKE) -s gds base-views views grade-views lp-views
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@start=$$(date +%s); \
+	$(MAKE) -k -j $(SIGNOFF_STREAMS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)); \
+	echo "sign-offs and own checks: $$(( $$(date +%s) - start )) s, $(SIGNOFF_STREAMS) streams of $(SIGNOFF_CORES) cores"
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$$config: $$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null || echo 'not run')"; \
+	  grep -qx "signoff pass, own checks pass" $(SIGNOFF_STATUS)/$$config 2>/dev/null || status=1; \
+	done; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    grep -q "^$$config," runs/signoff.csv || { echo "runs/signoff.csv has no rows of $$config"; status=1; }; \
+	  done;; esac; \
 	exit $$status
+
+# one configuration's sign-off, then the own checks on its layout; both run whichever fails
+SIGNOFF_OWN_CHECKS_$(DESIGN) = own-checks
+SIGNOFF_OWN_CHECKS_$(DESIGN)_$(ECO) = own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SOURCE)
+SIGNOFF_OWN_CHECKS_$(GRADE_NAME) = grade-own-checks
+SIGNOFF_OWN_CHECKS_$(LP_NAME) = lp-own-checks
+
+signoff-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_STATUS)/$*.log 2>&1; \
+	signoff=$$?; tail -3 $(SIGNOFF_STATUS)/$*.log; \
+	$(MAKE) -s $(SIGNOFF_OWN_CHECKS_$*) > $(SIGNOFF_STATUS)/$*_own_checks.log 2>&1; \
+	own=$$?; tail -3 $(SIGNOFF_STATUS)/$*_own_checks.log; \
+	echo "signoff $$([ $$signoff -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_STATUS)/$*.log && echo pass || echo fail), own checks $$([ $$own -eq 0 ] && echo pass || echo fail)" \
+	  > $(SIGNOFF_STATUS)/$*; \
+	echo "$*: $$(cat $(SIGNOFF_STATUS)/$*)"; \
+	[ $$signoff -eq 0 ] && [ $$own -eq 0 ]
 
 equivalence: global_place
 	@$(STAGE) equivalence $(STAMPS) $(RESULTS)/scan_func.v $(RTL) tools/equivalence.sh -- \
@@ -186,17 +222,33 @@ check-tests:
 	scripts/expect_failure.sh tb/run.sh "+test=done_race +ready_pct=30"
 	grep -q "^reason: done_race: the write cannot be placed" "build/tb/logs/test=done_race,ready_pct=30.log"
 
+# CI: four streams side by side once the shared inputs (the ECO's patched copy and the base
+# floorplan) are built; the benches of rtl/ stay in one stream, since they share build/tb*
+CI_STREAMS = ci-bench ci-eco ci-layout ci-releases
+
 ci:
+	@start=$$(date +%s); \
+	$(MAKE) eco-source floorplan && $(MAKE) -k -j 4 $(CI_STREAMS); status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) bench-two-lanes
-	$(MAKE) eco-source
+	$(MAKE) bench-two-lanes check-tests
+
+ci-eco:
 	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench-two-lanes eco-fault-tests
+
+ci-layout:
 	$(MAKE) global_place equivalence
-	$(MAKE) place early check-layout check-tests own-check-tests
+	$(MAKE) place early check-layout own-check-tests
+
+ci-releases:
 	$(MAKE) grade-sdc-check grade-design
 	signoff run signoff/$(GRADE_NAME).toml --only lock,design
 	$(MAKE) grade-early grade-check-layout grade-check-layout-test
+	signoff run signoff/$(LP_NAME).toml --only lock,design
+	$(MAKE) lp-early lp-check-layout
 
 design-files: rtl/files.f
 	python3 -c 'import json; design = json.load(open("design.json")); \
@@ -211,3 +263,4 @@ clean:
 
 include eco/eco1.mk
 include grade/grade_1250.mk
+include lp/lp.mk

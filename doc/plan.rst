@@ -212,6 +212,7 @@ release  change                                                                 
 1.0.1    testbench runs shortened for the gate-level time-out; design and layout unchanged   testbench only
 1.1      STATUS bits 5 and 6, MERGE_SAT and SMOOTH_SAT (ECO 1)                               ``eco/eco1_rtl.patch``, ``flow/eco1.tcl``
 1.2      speed grade at 1.25 GHz, release 1.1 built again with ``clk`` at 800 ps             ``grade/grade_1250.mk``, ``flow/grade_1250.mk``
+1.3      power recovery, release 1.1 built again at 889 ps with the standard-cell power cut    ``lp/lp.mk``, ``flow/lp.mk``
 =======  ==================================================================================  ======================================
 
 ECO 1 adds four flops and the gates that set them. No cell of release 1.0 moves, and the pins, their order and the outline stay. The new ``clk`` flags are clocked from leaf nets of their units' root gates, the ``cfg_clk`` copies from a leaf net at ``u_cfg``, and all four are scan flops stitched into the existing chains. The fixed-latency paths are unchanged apart from the extra loads of the requantizer saturation logic, and keep their fanout and stage rules.
@@ -326,3 +327,87 @@ Outline
 ~~~~~~~
 
 The outline is the one fixed at RTL freeze from 53% starting utilization and is not reopened. Its core is 204.876 x 127.980 um (26,220 um2), of which the macros take 5,852 um2. The grade's netlist synthesized at 800 ps has 51,456 cells and 14,043 um2 with the macros, a starting utilization of 53.6% against those 53%. The grade's floorplan takes the die and the pins from the base floorplan, which release 1.1 kept (``OUTLINE_DEF`` in ``flow/grade_1250.mk``), and places the macros as the base does. The floorplan check of the grade (``make grade-check-layout``) compares the die, the signal pins and the macros with the base floorplan and holds the placed utilization to its own window, from 52.6% (a point under the grade's start) to 75%. ``make grade-check-layout-test`` shows it failing on an outline with one pin moved and one macro mirrored. The grade's LEF is compared with release 1.1's for size, pins and supply pins.
+
+Power recovery at 1.125 GHz (release 1.3)
+-----------------------------------------
+
+The NPU carries eight copies of the engine, so its standard-cell power is paid eight times. Release 1.3 is the function of release 1.1 implemented again at the same 889 ps ``clk`` in the same slot, with that power cut. It is a drop-in for release 1.1: the outline, the pins (names, edges, layers, positions and order), the macro set and the supply pins are release 1.1's, and its LEF is release 1.1's byte for byte. Macro placement, the grid inside the core, the clock tree, the gating and the cells may change, each for a reason from a report. Its source is the patched copy of release 1.1, taken unchanged, and releases 1.0, 1.1 and 1.2 stay buildable and signed off as they are.
+
+=======================  ================================================================
+item                     release 1.3
+=======================  ================================================================
+configuration            ``fpn_merge_lp`` in ``signoff/fpn_merge_lp.toml``
+limits                   ``signoff/fpn_merge_lp.limits.toml``, locked
+settings                 ``flow/lp.mk``
+make targets             ``lp/lp.mk`` (``lp-synth`` to ``lp-views``)
+constraints              ``constraints/func.sdc`` and ``constraints/shift.sdc``, as release 1.1
+build folder             ``build/fpn_merge_lp``
+=======================  ================================================================
+
+How it is measured
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check runs the testbench's ``workload`` run on the final netlist and judges the window between the run's own ``load_start_ns`` and ``load_end_ns`` lines, both fixed in the locked limits. The goal is the standard cells' share of that window, ``power_mw - macro_power_mw``, at most 17.97 mW: 85% of the 21.144 mW that the same check gives on release 1.1's layout. The project's power check (``make lp-own-checks``) gives the same window's figure by group and holds it to 85% of release 1.1's 21.476 mW, 18.25 mW, and the idle window to release 1.1's 1.421 mW and to 15% of full load.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed layout, split by ``make lp-power-groups`` on the tables of its own power check (``make own-checks`` on release 1.1's build), over the full-load window at TT. The sign-off's ``power/instances.tsv`` of the same window, read with the same classes, gives 21.145 mW in all and each group within 0.21 mW of these.
+
+=====================================  ======  =======  ======
+group                                  cells   mW       share
+=====================================  ======  =======  ======
+clock buffers ``BUFx12f``              507     6.532    30.4%
+clock buffers ``BUFx16f``              319     0.949    4.4%
+clock buffers ``BUFx8``                145     1.120    5.2%
+clock buffers ``BUFx4``                168     0.508    2.4%
+memory clock buffers ``BUFx12f``       28      0.508    2.4%
+inferred clock gates ``ICGx1``         1,883   1.774    8.3%
+root clock gates                       9       0.025    0.1%
+flops and the lockup latch             11,851  4.976    23.2%
+logic                                  36,558  4.716    22.0%
+repair buffers                         1,757   0.278    1.3%
+hold buffers                           4,046   0.083    0.4%
+port buffers                           413     0.009    0.0%
+total                                          21.476
+=====================================  ======  =======  ======
+
+Of the clock buffers' 9.108 mW, 4.609 mW is their own internal power and 4.493 mW the wire and pins that they drive. Levels 5 to 8 of the ``clk`` tree, counted from the port, hold 976 of the 1,139 buffers and 1,829 of the 1,883 inferred gates, and 10.1 mW with the gates. Leakage is 0.09 mW of the whole at TT. In the idle window (1.414 mW by cells) the memory clock buffers take 0.508 mW and the tree's buffers 0.503 mW, so a change to the memory feeds moves the idle figure directly.
+
+The inferred gates take banks of five or six flops (1,232 of six, 260 of five, 36 of four), and 354 of them drive buffers of the tree rather than flops. From the kit's Liberty tables at TT with a 20 ps input slew, and 0.62 fF of pin and wire for each flop as the routed banks show, the gates reach the 60 ps clock slew at:
+
+==================  =======  ==============
+gate                load     flops, about
+==================  =======  ==============
+``ICGx1``           6.55 fF  10
+``ICGx2``           13.0 fF  21
+``ICGx3``           19.2 fF  31
+``ICGx4``           25.4 fF  41
+==================  =======  ==============
+
+Budget
+~~~~~~
+
+The cut asked for is 21.476 - 18.25 = 3.2 mW by the project's check. Split before the first run, from the table above:
+
+====================================================  ==============================================  ==============
+means                                                 from                                            expected
+====================================================  ==============================================  ==============
+leaf buffers sized to their load, no ``BUFx12f`` or   4.6 mW of buffer internal power, their input    1.8 to 2.2 mW
+``BUFx16f`` below the root                            pins
+fewer, larger gated banks: ``ICGx2`` in synthesis,    1.77 mW of gates, and half of the tree's        0.6 to 0.9 mW
+at most 12 bits a gate, ``ICGx3`` and ``ICGx4`` for   sinks
+repair
+shorter leaf wires from the larger banks              the leaf nets' switching                        0.3 mW
+Vt and size recovery on paths with slack              0.09 mW of leakage, gate input load             small
+gating in the RTL, if the above falls short           the flops' clock pins, 4.98 mW                  by report
+====================================================  ==============================================  ==============
+
+A bank is capped at 12 bits, about 7.4 fF, so that an ``ICGx2`` stays near 35 ps at TT and a gate need not drive a buffer. The tree keeps release 1.1's 30 ps skew target, which the hold budget sets: release 1.1 needed 4,046 hold buffers, and the count of a routed run by class (shift links, input-port registers, register to register) must not exceed it.
+
+Limits that bound it
+~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS must hold at 889 ps (release 1.1 had +42.3 ps), so a slower tree is paid for in setup slack and hold. Port registers stay within the sign-off's port skew. The memories' clock lead on the mean register is held to 100 +- 15 ps on the routed tree: the feeds are chosen after the leaves are built and sized, a feed that the placed buffers leave late moves up the tree, and the ECO stage weakens the buffer of an early memory on the routed tree (``flow/memory_lead.tcl``). The tree stays under half the period in insertion and a tenth in skew, and the root gates' enables stay timed against the early arrival. Idle power must not exceed release 1.1's 1.421 mW. SLVT stays under 25%, static IR drop under 3%, and the fixed-latency paths keep their stage use and fanout limits. The SS leakage of the SLVT cells is reported before and after (``make slvt-leakage``).
+
+The first runs use release 1.1's RTL unchanged: synthesis, the tree and the placement settings are the levers. An RTL change for power needs the power report that shows its group, goes in as a patch of its own on the 1.1 copy, passes the same testbench with the same cycle counts and latencies, and has its own design review. A target that three different, well-founded attempts miss stays listed with its best figure and its cause.

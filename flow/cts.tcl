@@ -95,7 +95,9 @@ foreach inst [$block getInsts] {
 # tree
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
+# a build may add options of its own, such as a slew aim or a cluster size
+set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW) {*}$cts_options
 
 # clock arrivals on the built tree, at the slow corner
 estimate_parasitics -placement
@@ -153,7 +155,9 @@ proc tree_nets {net} {
   }
   return $nets
 }
-set target [expr {$register_mean - $::env(MEMORY_CLOCK_LEAD)}]
+# a build may aim the feeds at a lead of its own, on the side that later stages pull back from
+set feed_lead [expr {[info exists ::env(MEMORY_CLOCK_FEED_LEAD)] ? $::env(MEMORY_CLOCK_FEED_LEAD) : $::env(MEMORY_CLOCK_LEAD)}]
+set target [expr {$register_mean - $feed_lead}]
 set halo [expr {round($::env(MACRO_HALO) * $units)}]
 set feeds_on [dict create]
 set memory_buffers {}
@@ -209,6 +213,34 @@ foreach {iterm root} $memory_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# a build may move a memory's feed up the tree, a level at a time, while the placed buffers
+# leave its clock later than half the tolerance past the aim; a level that would clock it more
+# than the whole tolerance early, which no weaker buffer brings back, is taken back
+if {[info exists ::env(MEMORY_CLOCK_LATE_STEPS)]} {
+  set tolerance $::env(MEMORY_CLOCK_LEAD_TOLERANCE)
+  foreach iterm $memory_buffers {
+    set name [pin_name $iterm]
+    set buffer [[driver_pin [$iterm getNet]] getInst]
+    set feed_input [[[driver_pin [[$buffer findITerm A] getNet]] getInst] findITerm A]
+    for {set step 0} {$step < $::env(MEMORY_CLOCK_LATE_STEPS) && [arrival $name] > $target + $tolerance / 2.0} {incr step} {
+      set driver [driver_pin [$feed_input getNet]]
+      if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} break
+      set net [$feed_input getNet]
+      $feed_input disconnect
+      $feed_input connect [[[$driver getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      if {[arrival $name] < $target - $tolerance} {
+        $feed_input disconnect
+        $feed_input connect $net
+        estimate_parasitics -placement
+        puts [format "memory clock %s: late, stays on %s, arrival %.1f ps" $name [$net getName] [arrival $name]]
+        break
+      }
+      puts [format "memory clock %s: late, fed from %s, arrival %.1f ps" $name [[$feed_input getNet] getName] [arrival $name]]
+    }
+  }
+}
 
 # with a tolerance on the lead, a memory clocked too early gets a weaker buffer at its pin, one
 # step at a time, until it lies within half the tolerance

@@ -22,11 +22,21 @@ foreach scene $scenes {
   if {[worst_slack -max -scene $scene] < 0} { set setup_miss 1 }
   if {[worst_slack -min -scene $scene] < $::env(ECO_HOLD_MARGIN)} { set hold_miss 1 }
 }
+# a build that holds the memories' clock lead on the routed tree lists each memory clock pin
+# whose routed lead lies outside half the tolerance; its buffers are resized below
+set lead_misses {}
+if {[info exists ::env(MEMORY_CLOCK_ROUTED_TRIM)] && $::env(MEMORY_CLOCK_ROUTED_TRIM) ne ""} {
+  source flow/memory_lead.tcl
+  set lead_misses [memory_lead_misses]
+}
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: setup miss $setup_miss, hold miss $hold_miss, slew misses $slew_misses, capacitance misses $cap_misses"
+if {[llength $lead_misses]} {
+  puts "eco: memory clock leads outside [expr {$::env(MEMORY_CLOCK_LEAD_TOLERANCE) / 2.0}] ps of the target: [llength $lead_misses]"
+}
 
-if {$setup_miss || $hold_miss || $slew_misses || $cap_misses} {
+if {$setup_miss || $hold_miss || $slew_misses || $cap_misses || [llength $lead_misses]} {
   set block [ord::get_db_block]
   remove_fillers
   set before [dict create]
@@ -35,6 +45,9 @@ if {$setup_miss || $hold_miss || $slew_misses || $cap_misses} {
   }
 
   global_route -start_incremental
+  if {[llength $lead_misses]} {
+    trim_memory_leads $lead_misses
+  }
   repair_design
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0
@@ -72,6 +85,14 @@ if {$setup_miss || $hold_miss || $slew_misses || $cap_misses} {
     }
   }
   puts "eco: $changed cells new or resized"
+  # nets that a trim of the memory clock leads joined to other cells
+  if {[info exists ::lead_rerouted_nets]} {
+    foreach net $::lead_rerouted_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)

@@ -189,6 +189,7 @@ proc window_power {paths scope window} {
   }
   branch_activity $window
   memory_activity $window
+  cell_table $window
   set total [lindex $power 3]
   set sequential [lindex $power 7]
   set combinational [lindex $power 11]
@@ -201,9 +202,13 @@ proc window_power {paths scope window} {
 }
 
 # the tables of the split, for the power summary
-foreach name {groups branches branch_activity memories} {
+foreach name {groups branches branch_activity memories cells banks} {
   set tables($name) [open $::env(POWER_TABLES)/$name.txt w]
 }
+source scripts/power_cells.tcl
+puts $tables(cells) "window cell master class clock level internal_mw switching_mw leakage_mw total_mw"
+puts $tables(banks) "gate kind master flops buffers gates pin_ff wire_ff slew_ps"
+bank_table
 puts $tables(groups) "window ns group internal_mw switching_mw leakage_mw total_mw"
 puts $tables(branches) "branch kind registers gates buffers other units"
 puts $tables(branch_activity) "branch window clock_toggles clock_share enable_duty enable_toggles clock_mw register_mw"
@@ -289,6 +294,16 @@ foreach name [array names tables] {
   close $tables($name)
 }
 puts "power tables: [join [lmap name [lsort [array names tables]] {string cat $::env(POWER_TABLES)/$name.txt}] {, }]"
+
+# a build with a power target gives its bounds in mW
+foreach {window variable} {load POWER_LOAD_MAX_MW idle POWER_IDLE_MAX_MW} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} continue
+  set bound $::env($variable)
+  puts [format "%s power %.3f mW, at most %.3f mW" $window $power($window) $bound]
+  if {$power($window) > $bound} {
+    fault [format "%s window: standard cells %.3f mW, over %.3f mW" $window $power($window) $bound]
+  }
+}
 
 set limit 0.15
 if {$power(load) <= 0.0} {

@@ -14,7 +14,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(firstword $(wildcard $(RESULTS)/scan_chains_cts.txt) $(RESULTS)/scan_chains.txt)
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: slack-scope source-lists own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
+.PHONY: slvt-leakage slack-scope source-lists own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
   latency-report power-summary
 
 own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check instance-report
@@ -247,6 +247,10 @@ own-check-tests:
 	  POWER_NETLIST=tests/cases/power_bad/layout.def \
 	  LOAD_SAIF=tests/cases/power_bad/load.saif IDLE_SAIF=tests/cases/power_bad/idle.saif,\
 	  "FAULT: idle power is")
+	@scripts/expect_failure.sh python3 scripts/power_groups.py --tables tests/cases/power_groups_bad \
+	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib 2>&1 | grep -q "cells.txt line 2: 9 fields, expected 10" \
+	  || { echo "FAIL: power groups did not refuse tests/cases/power_groups_bad"; exit 1; }
+	@echo "ok: power groups rejected a cell table with a short line"
 	$(call expect_faults,stage-report,tests/cases/stage_report_bad,\
 	  STAGE_DB=tests/cases/stage_report_bad/layout.def STAGE_SDC=tests/cases/stage_report_bad/clock.sdc,\
 	  "FAULT: smoothing stage 1 uses" "u_smooth.window drives 30 loads" "FAULT: merge stage 1 uses")
@@ -310,3 +314,12 @@ slack-scope:
 	  $(CHECK_PNR) scripts/slack_scope.tcl > $(CHECKS)/slack_scope/report.log 2>&1; \
 	status=$$?; grep -E '^(scope|FAULT|SLACK|Error|\[ERROR)' $(CHECKS)/slack_scope/report.log; \
 	[ $$status -eq 0 ] && grep -q '^SLACK SCOPE DONE' $(CHECKS)/slack_scope/report.log
+
+# leakage at SS by threshold voltage, the SLVT cells' share among it
+LEAKAGE_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
+
+slvt-leakage:
+	@mkdir -p $(CHECKS)/leakage
+	@LAYOUT_DEF=$(LEAKAGE_DEF) $(CHECK_PNR) scripts/slvt_leakage.tcl > $(CHECKS)/leakage/report.log 2>&1; \
+	status=$$?; grep -E '^(slvt|leakage|FAULT|Error|\[ERROR)' $(CHECKS)/leakage/report.log; \
+	[ $$status -eq 0 ] && grep -q '^SLVT LEAKAGE DONE' $(CHECKS)/leakage/report.log

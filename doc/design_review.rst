@@ -128,3 +128,41 @@ G5    medium    The fallback RTL change was checked only against the cycle   An 
                 floor of the 60% rule, and the patch would have passed       A new stage takes logic from its neighbours.        closed on release 1.1's RTL as it is.
                 every listed check.
 ====  ========  ===========================================================  ==================================================  ========================================
+
+Review of the power recovery
+----------------------------
+
+Release 1.3's plan was reviewed against the requirements, release 1.1's measured power and the limits that bound the cut, before the first run. The findings below were put into the plan and the locked limits before any layout was built, and each is covered by a check of the build.
+
+====  ========  ==========================================================  ==================================================  ========================================
+#     severity  failing case                                                fix                                                 covered by
+====  ========  ==========================================================  ==================================================  ========================================
+P1    high      The goal left the workload window to the configuration.     The locked limits fix the run (``test=workload``)   sign-off of ``fpn_merge_lp`` against the
+                Release 1.1's whole run holds 4,425 nJ of standard-cell     and the window (its own ``load_start_ns`` to        locked limits, goal
+                energy in 243,122 ns; outside its full-load window the run  ``load_end_ns``), and the goal is an absolute       ``standard_cell_power_mw``; the power
+                averages 15.2 mW, under 85% of its 18.2 mW, so a window     maximum of 85% of release 1.1's figure measured     check of the same window with its bound
+                set there passes release 1.1's layout unchanged. A goal     the same way, macros taken out.                     of 18.25 mW, seen to fail on release
+                taken from the full-load figure against the whole run's                                                         1.1's layout (``make
+                18.2 mW passes it too.                                                                                          lp-power-bound-test``)
+P2    high      The plan asked for half of release 1.1's 4,046 hold         Hold buffers are held to no more than release       instance report of the routed
+                buffers. They draw 0.06 mW, about 1% of the cut, while a    1.1's 4,046 and reported by class, and the skew     ``fpn_merge_lp`` (hold buffers by what
+                looser skew target and slower leaves grow the shift-link    target is set from hold first.                      they protect), every routed run in
+                and register-to-register classes one for one with skew.                                                         ``runs/power_recovery.rst``
+P3    high      The plan said the memories keep a lead of 100 +- 15 ps,     The grade's tolerance and trim are carried over,    clock report of ``fpn_merge_lp``: the
+                but release 1.1 trims nothing and its leads were 91 to 134  the feeds are chosen after the leaves are sized,    lead of each memory clock pin on the
+                ps. Resizing the leaves after the feeds are chosen moves    and the lead is judged and trimmed on the routed    routed tree (runs 24 to 27)
+                the mean register arrival, and every lead with it.          tree (``flow/memory_lead.tcl``).
+P4    high      Larger banks with ``ICGx1``, the only gate allowed, fail    Banks are capped at what their gate drives within   bank-size list of release 1.1 before the
+                the 60 ps clock slew at TT: it reaches 60 ps at about 6.6   60 ps, and ``ICGx2`` to ``ICGx4`` are allowed for   first run (``doc/plan.rst``, ``make
+                fF. Merging two average banks under one ``ICGx1`` fails     this build in synthesis and layout, with their      lp-power-groups``); clock slew in the
+                the sign-off's clock-pin slew, and a buffer below the gate  power counted.                                      sign-off
+                spends most of the saving.
+P5    medium    The idle cap was written as 1.42 mW, which release 1.1's    The cap is release 1.1's 1.421 mW from the same     idle window of the power check of
+                own 1.421 mW fails, and the plan put idle power in the      check, and the plan names the ungated branch and    ``fpn_merge_lp`` (``make
+                trunk to the root gates. The power report puts 1.204 of     the memory clock buffers as what sets it, so that   lp-own-checks``)
+                1.419 mW on the ungated ``clk`` branch: the sequencer,      a change to the memory feeds is judged against it.
+                ``u_cfg``, the reset synchronizers and the 14 memory clock
+                pins behind 28 buffers.
+====  ========  ==========================================================  ==================================================  ========================================
+
+The review also split the budget: Vt recovery can give at most the leakage, and the hold buffers a few hundredths of a mW, so most of the cut must come from the tree's sizing and the gating.

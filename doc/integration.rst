@@ -189,6 +189,39 @@ The figures are those of the grade's models, for a transition of 20 ps at the cl
 
 The grade's chains have 987 flops (chains 0 to 9) and 986 (chains 10 and 11), and chain 0 holds the 138 ``cfg_clk`` flops. The block met setup at SS by +19.9 ps and hold by +9.0 ps at FF, and its static IR drop is 2.19% on VDD and 2.08% on VSS, so the NPU keeps 0.81% and 0.92% of the 3% budget over a copy (sign-off of run 16, ``runs/release-1.2.rst``). At TT with the workload at 1.25 GHz the standard cells take 24.452 mW at full load and 1.706 mW at idle (``runs/power_1250.rst``), and the SRAMs are specified at 42.2 mW, scaled with the clock.
 
+Power recovery at 1.125 GHz (release 1.3)
+-----------------------------------------
+
+Release 1.3 is release 1.1's function built again at the same 889 ps ``clk`` with less standard-cell power, for the NPU's eight copies. It drops into the same slot: the cell name, the outline, the pins (names, directions, layers, shapes and positions), the supply straps and the macro set are release 1.1's, and its LEF is release 1.1's file byte for byte, so the placement, keep-outs, channels, origins, supply connection, pin table, resets, register map and chain file format above hold unchanged. The views check of release 1.3 compares its LEF with release 1.1's (*views check*: "size and 440 pins equal").
+
+``make lp-views`` writes the hand-off set into ``build/fpn_merge_lp/views/``, with the same files as above. Both SDC files are release 1.1's. The timing models, netlist, SPEF, chain file and GDS are new, because the clock tree, the clock gates and the cells are new.
+
+To use release 1.3, the NPU takes its Liberty at SS and FF in place of release 1.1's and balances its tree against these insertion delays; the clocks, the port budgets and the constraints stay as for release 1.1:
+
+===========  ====================  ====================  ====================  ====================
+clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
+===========  ====================  ====================  ====================  ====================
+``clk``      154.3 to 295.8 ps     93.6 to 170.4 ps      399.4 to 479.7 ps     218.2 to 271.2 ps
+``cfg_clk``  110.5 to 126.2 ps     66.7 to 75.3 ps       264.7 to 303.6 ps     139.3 to 157.1 ps
+===========  ====================  ====================  ====================  ====================
+
+The figures are those of release 1.3's models, for a transition of 20 ps at the clock pin and 10 fF on the outputs (*views check*, run 27). Against release 1.1 the latest ``clk`` sink is 12.6 ps earlier at SS and the clock-to-output range is 7.6 to 31.1 ps shorter, so a tree balanced to release 1.1 sees release 1.3's registers early by up to about 13 ps; the NPU re-balances to these figures. The memories stay clocked about 100 ps ahead of the registers: their lead on the mean register is held to 100 +- 15 ps on the routed tree (96.8 to 107.0 ps, ``make clock-report``).
+
+Release 1.3 met setup at SS by +30.8 ps and hold at FF by +9.4 ps, with a port-register skew of 23.4 ps at SS against 44.5 ps, and its static IR drop is 1.98% on VDD and 1.88% on VSS, as release 1.1's, since the SRAMs' specified power sets it (sign-off of run 27, ``runs/release-1.3.rst``). The supply figures change as follows:
+
+=====================================================  ==================  ==================  ==================================
+figure                                                 release 1.1         release 1.3         source
+=====================================================  ==================  ==================  ==================================
+full-load power, standard cells, TT                    21.476 mW           15.853 mW           ``make lp-own-checks``
+idle power, standard cells, TT                         1.421 mW            1.125 mW            ``make lp-own-checks``
+standard cells over the full-load window               21.144 mW           15.539 mW           sign-off ``power`` (goal)
+full-load power, SRAMs, as specified                   38 mW               38 mW               ``doc/plan.rst``
+current per copy at full load, 0.7 V                   85.0 mA             76.9 mA             (standard cells + SRAMs) / 0.7 V
+current of eight copies                                680 mA              615 mA
+=====================================================  ==================  ==================  ==================================
+
+The NPU may keep its grid sized for release 1.1: release 1.3 draws less in every figure.
+
 Estimates
 ---------
 

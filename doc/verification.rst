@@ -312,6 +312,11 @@ Speed grade
 
 The 1.25 GHz grade runs the locked bench and the ECO's bench patch as they are, with ``+period_ns=0.8`` added to each of the twelve runs in its ``design.json`` (``scripts/eco_design.py --period-ns``). All twelve passed on the RTL and on both netlists at 800 ps in the grade's sign-off, and the longest final-netlist run took 139 s of CPU. At 800 ps the two clocks run at exactly 5 to 1, so every ``cfg_clk`` edge falls at one phase of ``clk``, and ``done_race`` and the cuts meet the setting edge at that phase alone. The own checks run on the grade's layout with ``make grade-own-checks``, whose power check runs the workload at 800 ps. Its floorplan check compares the die, pins and macros with the base floorplan (``make grade-check-layout``), and ``make grade-check-layout-test`` gives it an outline with a moved pin and a mirrored macro. The views check compares the grade's LEF with release 1.1's, and ``own-check-tests`` gives it a reference with ``out_tvalid`` one track north.
 
+Power recovery
+--------------
+
+Release 1.3 runs the locked bench and the ECO's bench patch as they are, at 889 ps, with release 1.1's ``design.json``; its sign-off runs them on the RTL and on both netlists of its own layout, whose clock gates differ from release 1.1's (``ICGx2`` to ``ICGx4`` in banks of up to 12 bits), and proves the netlists equal to the RTL. Its own checks (``make lp-own-checks``) add two bounds to the power check: the full-load window at most 18.25 mW and the idle window at most 1.421 mW, and ``make lp-power-bound-test`` shows the check failing on release 1.1's layout with these bounds (21.476 mW). The memory clock lead is judged on the routed tree by the clock report, as for the grade. ``own-check-tests`` gives ``scripts/power_groups.py`` a cell table with a short line, which it refuses. The split by group is a report: nothing judges it, and its classes follow the instance names that each stage gives its cells.
+
 Known weaknesses
 ----------------
 

@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the layout from the placed database, with the RTL and synthesis of
-``runs/lanes.rst``, but for run 14, which starts from the routed database of run 13, and runs
-15 and 16, the 1.25 GHz grade, which start from release 1.1's RTL synthesized at 800 ps. Setup is
+``runs/lanes.rst``, but for run 14, which starts from the routed database of run 13, runs
+15 and 16, the 1.25 GHz grade, which start from release 1.1's RTL synthesized at 800 ps, and
+runs 17 to 27, the power recovery of release 1.3, which start from release 1.1's RTL
+synthesized at 889 ps with larger clock-gate banks. Setup is
 the worst slack at SS and hold the worst at SS and FF, over both modes, on extracted wires from
 detailed routing on (on global routes and placement before). Overflow is the count of
 global-route edges over their capacity less the 25% adjustment; every such edge still had free
@@ -29,6 +31,17 @@ run  stage reached                   setup SS         TNS       hold SS    hold 
 14   GDS, ECO 1 on run 13            +35.7 ps         0         +16.8 ps   +4.9 ps        not run   0           15,755    ``eco1.rst``
 15   GDS, grade at 800 ps            +29.0 ps         0         +29.9 ps   +10.3 ps       157       0           16,015    ``grade_1250.rst``
 16   GDS, grade, memory lead target  +24.9 ps         0         +30.8 ps   +9.7 ps        158       0           15,997    ``grade_1250.rst``
+17   clock tree, ICGx2 banks         +17.0 ps (CT)    0         +30.1 ps   +10.0 ps       not routed  not routed  15,216    ``power_recovery.rst``
+18   clock tree, small buffers       +20.4 ps (CT)    0         +26.3 ps   +10.0 ps       not routed  not routed  15,171    ``power_recovery.rst``
+19   GDS, leaves at 55 ps            +16.4 ps         0         +18.7 ps   +8.3 ps        154       0           15,253    ``power_recovery.rst``
+20   clock tree, 16-bit banks        +21.5 ps (CT)    0         +29.2 ps   +10.1 ps       not routed  not routed  15,107    ``power_recovery.rst``
+21   clock tree, ICGx4 banks         +21.6 ps (CT)    0         +22.7 ps   +10.1 ps       not routed  not routed  15,163    ``power_recovery.rst``
+22   clock tree, leaves at 70 ps     +19.7 ps (CT)    0         +24.7 ps   +10.0 ps       not routed  not routed  15,171    ``power_recovery.rst``
+23   clock tree, run 20 at 70 ps     +22.7 ps (CT)    0         +18.7 ps   +10.2 ps       not routed  not routed  15,143    ``power_recovery.rst``
+24   GDS, lead tolerance             +21.7 ps         0         +23.6 ps   +9.2 ps        151       0           15,266    ``power_recovery.rst``
+25   GDS, routed lead trim           +23.8 ps         0         +20.5 ps   +8.1 ps        157       0           15,262    ``power_recovery.rst``
+26   GDS, late feeds moved up        +21.6 ps         0         +13.2 ps   +4.9 ps        143       0           15,264    ``power_recovery.rst``
+27   GDS, overshoot taken back       +25.6 ps         0         +20.7 ps   +9.9 ps        155       0           15,261    ``power_recovery.rst``
 ===  ==============================  ===============  ========  =========  =============  ========  ==========  ========  ===========================
 
 Runs 3, 7, 8, 9, 10, 12, 13 and 14 went through the whole sign-off (``signoff.rst``, and
@@ -81,3 +94,10 @@ Runs 15 and 16 are the speed grade of release 1.2, ``build/fpn_merge_1250``, tim
 800 ps ``clk`` with the grade's constraints (``grade_1250.rst``). They share synthesis and
 placement, and run 16 holds the memory clocks' lead to 100 +- 15 ps in the clock tree stage
 (commit ``8991a6c``). Their figures are from the final stage logs.
+
+Runs 17 to 27 are the power recovery of release 1.3, ``build/fpn_merge_lp`` and trial folders
+beside it, at release 1.1's 889 ps (``power_recovery.rst``). Runs 17, 18 and 20 to 23 stopped
+at the clock tree, whose columns are marked CT and read on wires estimated from placement; the
+rest went to GDS and their figures are from the final stage logs. Run 27 is release 1.3; its
+own sign-off run on the working build (29 minutes at ``-j 8``) passed every check but
+``record``, which asks for the record run, and read setup +30.8 ps and hold +9.4 ps at FF.

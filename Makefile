@@ -165,13 +165,10 @@ signoff:
 	  done;; esac; \
 	exit $$status
 
-# one configuration's sign-off, then the own checks on its layout; both run whichever fails
-SIGNOFF_OWN_CHECKS_$(DESIGN) = own-checks
-SIGNOFF_OWN_CHECKS_$(DESIGN)_$(ECO) = own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SOURCE)
-SIGNOFF_OWN_CHECKS_$(GRADE_NAME) = grade-own-checks
-SIGNOFF_OWN_CHECKS_$(LP_NAME) = lp-own-checks
-
+# one configuration's sign-off, then the own checks on its layout (SIGNOFF_OWN_CHECKS_name,
+# set at the end of this file, where the release names are known); both run whichever fails
 signoff-%:
+	@[ -n "$(SIGNOFF_OWN_CHECKS_$*)" ] || { echo "no own checks are set for $*"; exit 1; }
 	@mkdir -p $(SIGNOFF_STATUS)
 	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_STATUS)/$*.log 2>&1; \
 	signoff=$$?; tail -3 $(SIGNOFF_STATUS)/$*.log; \
@@ -264,3 +261,9 @@ clean:
 include eco/eco1.mk
 include grade/grade_1250.mk
 include lp/lp.mk
+
+# the own checks of each configuration in make signoff
+SIGNOFF_OWN_CHECKS_$(DESIGN) = own-checks
+SIGNOFF_OWN_CHECKS_$(DESIGN)_$(ECO) = own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SOURCE)
+SIGNOFF_OWN_CHECKS_$(GRADE_NAME) = grade-own-checks
+SIGNOFF_OWN_CHECKS_$(LP_NAME) = lp-own-checks

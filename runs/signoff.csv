@@ -59,3 +59,24 @@ fpn_merge_eco1,setup_slack_ns,0.042347
 fpn_merge_eco1,synth_cells,50030
 fpn_merge_eco1,timed_endpoints,52739
 fpn_merge_eco1,wire_length_um,346911
+fpn_merge_lp,bench_idle_end_ns,243122
+fpn_merge_lp,bench_idle_start_ns,236010
+fpn_merge_lp,bench_lanes,4
+fpn_merge_lp,bench_load_end_ns,177100
+fpn_merge_lp,bench_load_start_ns,61504
+fpn_merge_lp,bench_pixel_cycles,1095
+fpn_merge_lp,cell_area_um2,9324.77
+fpn_merge_lp,core_area_um2,26220
+fpn_merge_lp,die_area_um2,26943.7
+fpn_merge_lp,excepted_endpoints,136
+fpn_merge_lp,exceptions,12
+fpn_merge_lp,hold_slack_ns,0.009388
+fpn_merge_lp,max_delays_ns,4.889
+fpn_merge_lp,period_ns,0.889
+fpn_merge_lp,pixel_cycles_at_4_lanes,1095
+fpn_merge_lp,power_mw,97.6854
+fpn_merge_lp,setup_slack_ns,0.030825
+fpn_merge_lp,standard_cell_power_mw,15.5393
+fpn_merge_lp,synth_cells,49544
+fpn_merge_lp,timed_endpoints,50964
+fpn_merge_lp,wire_length_um,345675

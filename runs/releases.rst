@@ -21,6 +21,9 @@ release  commit                      change                                     
                                      (``runs/release-1.1.2.rst``)                     ``fpn_merge`` 30 and ``fpn_merge_eco1`` 31 passed
 1.2      ``82cb1e6``                 the 1.25 GHz grade of release 1.1, run 16,       record run of ``0d56468``: ``fpn_merge_1250`` 28
                                      in the same outline (``runs/release-1.2.rst``)   passed; release run: 29 passed
+1.3      ``f0c3433``                 the power recovery of release 1.1 at 889 ps,     record run of ``151123a``: ``fpn_merge_lp`` 28
+                                     run 27, in the same outline                      passed; release run: 29 passed
+                                     (``runs/release-1.3.rst``)
 =======  ==========================  ===============================================  ====================================================
 
 The record run is ``make signoff`` with ``--record`` in ``SIGNOFF_FLAGS``, from a clean clone in an empty build folder. It builds the layouts, runs the whole sign-off and writes ``signoff.csv``. The release run is ``signoff run`` with ``--release`` on that build, checked out at the release commit, and compares the figures with the record.
@@ -66,3 +69,8 @@ Release 1.2
 -----------
 
 Release 1.2 is commit ``82cb1e6``, the speed grade for the NPU's faster bin. It is release 1.1's RTL built again at an 800 ps ``clk`` (``signoff/fpn_merge_1250.toml``, ``build/fpn_merge_1250``), in release 1.1's outline and with its pins, macros and supply pins, and its LEF equals release 1.1's in size and pins. It closed on release 1.1's RTL with no change, at the second run of the layout (``grade_1250.rst``). The record run from a clean clone of ``0d56468`` took 165 minutes for the three configurations and passed each, and the grade's release run on that build passed in 43 minutes.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``f0c3433``, the power recovery for the NPU's eight copies. It is release 1.1's RTL built again at the same 889 ps ``clk`` (``signoff/fpn_merge_lp.toml``, ``build/fpn_merge_lp``), in release 1.1's outline and with its pins, macros and supply pins, and its LEF is release 1.1's file. Clock gates of twice the drive in banks of up to 12 bits and a clock tree of smaller buffers cut the standard cells' power over the sign-off's full-load window from 21.144 to 15.539 mW, against a goal of 17.97 mW, on release 1.1's RTL with no change (``power_recovery.rst``). The record run from a clean clone of ``151123a`` took 101 minutes for the four configurations, with their sign-offs in two streams side by side, and passed each; its own checks ran only on release 1.0's layout, by a fault of ``make signoff`` that ``7161ce5`` mends, and passed on the other three layouts when run on that build afterwards. The release run on that build passed in 32 minutes.

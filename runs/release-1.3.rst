@@ -184,7 +184,8 @@ CI
 --
 
 CI (``bash .ci/run`` with an empty ``HOME``) passed on ``8f51c7c`` in a clean clone in 621 s,
-run alone on the machine, within the 20-minute aim. It now runs four streams side by side once
+run alone on the machine, within the 20-minute aim, and again on ``0e3e4c8``, the commit of
+these records, in 665 s. It now runs four streams side by side once
 the ECO's patched copy and the base floorplan are built, and it includes release 1.3's lock and
 design checks, its flow through placement with the early sign-off, and its floorplan check.
 

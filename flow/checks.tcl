@@ -1,7 +1,37 @@
 # constraints
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
-  > $::env(REPORTS)/check_setup.rpt
-if {[file size $::env(REPORTS)/check_setup.rpt] > 0} {
+  > $::env(REPORTS)/check_setup_all.rpt
+# spare flops sit behind their module's clock gate, whose clock pin is open until the registers
+# are placed and whose enables are tied low, which this timer carries through the gate as a
+# constant: either way it finds their clock pins unclocked. Those pins alone are left out, and
+# every other item fails. The sign-off's timer finds them clocked.
+set report [open $::env(REPORTS)/check_setup_all.rpt]
+set kept {}
+set spare_pins 0
+set section {}
+set unclocked 0
+foreach line [concat [split [read $report] "\n"] [list ""]] {
+  if {[string match "  *" $line]} {
+    if {$unclocked && [regexp {^spare_\d+_dff\d+/CLK$} [string trim $line]]} {
+      incr spare_pins
+    } else {
+      lappend section $line
+    }
+    continue
+  }
+  # a section is kept unless it lists unclocked pins and only spare ones were listed
+  if {[llength $section] > 1 || ([llength $section] == 1 && !$unclocked)} {
+    lappend kept {*}$section
+  }
+  set section [expr {$line eq "" ? {} : [list $line]}]
+  set unclocked [regexp {There (are|is) \d+ unclocked register/latch pin} $line]
+}
+close $report
+set report [open $::env(REPORTS)/check_setup.rpt w]
+foreach line $kept { puts $report $line }
+close $report
+puts "constraint check: spare clock pins left out: $spare_pins"
+if {[llength $kept] > 0} {
   error "constraints leave gaps, see $::env(REPORTS)/check_setup.rpt"
 }
 

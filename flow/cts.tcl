@@ -125,6 +125,8 @@ set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} continue
+  # spare flops never switch and stay out of the mean that sets the memories' lead
+  if {[string match spare_* [$inst getName]]} continue
   set pin [$inst findITerm CLK]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
   set clocks [get_property [get_pins [pin_name $pin]] clocks]

@@ -7,6 +7,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source flow/checks.tcl
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# a build may draw the placement with a seed of its own
+set seed [expr {[info exists ::env(PLACE_SEED)] ? [list -random_seed $::env(PLACE_SEED)] : {}}]
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$seed
 
 write_db $::env(RESULTS)/global_place.odb

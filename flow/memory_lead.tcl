@@ -30,7 +30,7 @@ proc lead_register_mean {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} continue
-    if {[string match scan_lockup* [$inst getName]]} continue
+    if {[string match scan_lockup* [$inst getName]] || [string match spare_* [$inst getName]]} continue
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set clocks [get_property [get_pins [lead_pin_name $pin]] clocks]

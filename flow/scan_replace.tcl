@@ -1,5 +1,6 @@
 source flow/read_design.tcl
-read_db $::env(RESULTS)/pdn.odb
+# a build with spare modules reads them from their own stage
+read_db $::env(RESULTS)/[expr {[info exists ::env(SPARE_MIX)] ? "spare" : "pdn"}].odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,9 +17,15 @@ proc port_net {block name} {
 set scan_enable [port_net $block scan_en]
 set test_mode [port_net $block test_mode]
 
+# the stages below leave every spare cell as its stage made it
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # scan flops in place of plain ones, same drive and threshold voltage
 set swapped 0
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} continue
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} continue
   set scan_master [$db findMaster $::env(SCAN_FLOP)$vt]
@@ -47,7 +54,7 @@ puts "scan flops: $swapped"
 # the unit gates of the rtl already take test_mode; those inferred by synthesis take scan_en
 set opened 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[is_spare $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
   set enable [$inst findITerm SE]
   if {[$enable getNet] eq $test_mode} continue
   $enable disconnect
@@ -58,7 +65,7 @@ puts "clock gates opened by scan_en: $opened"
 
 # ties left without loads
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {[is_spare $inst] || ![string match TIE* [[$inst getMaster] getName]]} continue
   set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
   set net [$output getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {

@@ -4,6 +4,11 @@ read_db $::env(RESULTS)/global_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# spare modules' clock gates join the root gate nearest to them, now that the registers are placed
+if {[info exists ::env(SPARE_MIX)]} {
+  source flow/spare_clock.tcl
+}
+
 # clock root of a register, through buffers and clock gates
 proc clock_root {iterm} {
   set net [$iterm getNet]
@@ -24,10 +29,10 @@ proc clock_root {iterm} {
   error "no clock port drives [[$iterm getInst] getName]"
 }
 
-# scan flops by clock domain
+# scan flops by clock domain; spare flops stay out of the chains
 set domains {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict lappend domains [clock_root [$inst findITerm CLK]] $inst
   }
 }
@@ -38,7 +43,7 @@ set first_stages {}
 set second_stage {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match SDFH* [[$inst getMaster] getName]] || ![regexp {^(.*)\.stage1(\$.*)?$} $name -> wrapper]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* $name] || ![regexp {^(.*)\.stage1(\$.*)?$} $name -> wrapper]} continue
   set second ""
   foreach candidate [$block getInsts] {
     if {[string first "$wrapper.stage2" [$candidate getName]] == 0} { set second $candidate }
@@ -128,7 +133,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tie [$out_term getNet]
   $out_term disconnect
   if {$tie ne "NULL" && [llength [$tie getITerms]] + [llength [$tie getBTerms]] <= 1} {
-    foreach iterm [$tie getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    foreach iterm [$tie getITerms] {
+      if {![string match spare_* [[$iterm getInst] getName]]} { odb::dbInst_destroy [$iterm getInst] }
+    }
     odb::dbNet_destroy $tie
   }
   $out_term connect $previous_net

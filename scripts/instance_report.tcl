@@ -7,6 +7,8 @@ proc instance_class {inst} {
   set master [$inst getMaster]
   set cell [$master getName]
   if {[$master isBlock]} { return memories }
+  # the spare modules are no part of the design's size and are listed apart
+  if {[string match spare_* $name]} { return "spare cells" }
   if {[regexp {^(FILLER|DECAP)} $cell]} { return "filler and decap" }
   if {[string match TAPCELL* $cell]} { return taps }
   if {[string match ICG* $cell]} { return "clock gates" }
@@ -22,7 +24,7 @@ proc instance_class {inst} {
   return ""
 }
 set classes {logic "eco gates" "repair buffers" flops "lockup latches" "clock gates" "clock buffers" "hold buffers" \
-  "port buffers" "memory clock buffers" taps memories "filler and decap"}
+  "port buffers" "memory clock buffers" taps memories "filler and decap" "spare cells"}
 set count [dict create]
 set area [dict create]
 foreach class $classes {
@@ -43,9 +45,12 @@ set placed 0
 puts [format "  %-22s %8s %10s" class instances area_um2]
 foreach class $classes {
   puts [format "  %-22s %8d %10.1f" $class [dict get $count $class] [dict get $area $class]]
-  if {$class ni {taps memories "filler and decap"}} { incr placed [dict get $count $class] }
+  if {$class ni {taps memories "filler and decap" "spare cells"}} { incr placed [dict get $count $class] }
 }
 puts "instances without taps, memories, filler and decap: $placed"
+if {[dict get $count "spare cells"] > 0} {
+  puts "spare cells, apart from the instances above: [dict get $count {spare cells}]"
+}
 
 # what each hold buffer protects: the pins at the end of its chain of buffers and inverters
 proc endpoint_class {iterm} {

@@ -8,6 +8,8 @@ proc power_class {cell} {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {[regexp {^(FILLER|DECAP)} $master]} { return fill_decap }
+  # the spare modules: their leakage, and the clock pins of their gates
+  if {[string match spare_* $name]} { return spare }
   if {[string match TAPCELL* $master]} { return taps }
   if {[string match ICG* $master]} {
     return [expr {[string match u_cg_* $name] ? "root_gate" : "inferred_gate"}]
@@ -70,7 +72,7 @@ proc cell_table {window} {
 proc bank_table {} {
   foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     set name [get_full_name $gate]
-    set kind [expr {[string match u_cg_* $name] ? "root_gate" : "inferred_gate"}]
+    set kind [expr {[string match u_cg_* $name] ? "root_gate" : [string match spare_* $name] ? "spare_gate" : "inferred_gate"}]
     set pin [cell_pin $gate GCLK]
     set net [get_nets -of_objects $pin]
     set flops 0

@@ -232,7 +232,9 @@ dict for {name branch} $branches {
   dict set branches $name cells $cells
   set units {}
   foreach register [dict get $cells registers] {
-    dict incr units [lindex [split [string map {\\ {}} [get_full_name $register]] .] 0]
+    set unit [lindex [split [string map {\\ {}} [get_full_name $register]] .] 0]
+    # the spare modules' flops count as one unit
+    dict incr units [expr {[string match spare_* $unit] ? "spare" : $unit}]
   }
   set masters {}
   foreach cell [dict get $cells other] {

@@ -14,7 +14,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/scan.v)
 CHAIN_FILE ?= $(firstword $(wildcard $(RESULTS)/scan_chains_cts.txt) $(RESULTS)/scan_chains.txt)
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 
-.PHONY: slvt-leakage slack-scope source-lists own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
+.PHONY: spare-check slvt-leakage slack-scope source-lists own-checks own-check-tests scan-shift xprop power-ratio power-report stage-report clock-report lanes-check crossing-test views-check instance-report hold-classes \
   latency-report power-summary
 
 own-checks: scan-shift xprop power-ratio stage-report clock-report lanes-check instance-report
@@ -197,6 +197,18 @@ instance-report:
 	status=$$?; grep -E '^(instance|  |FAULT|INSTANCE|Error|\[ERROR)' $(CHECKS)/instances/report.log; \
 	[ $$status -eq 0 ] && grep -q '^INSTANCE REPORT DONE' $(CHECKS)/instances/report.log
 
+# the spare modules of a routed layout against their stage's listing (flow/spare.tcl)
+SPARE_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/place.def)
+SPARE_LIST ?= $(RESULTS)/spare_modules.txt
+
+spare-check:
+	@mkdir -p $(CHECKS)/spare
+	@[ -n "$(SPARE_REACH)" ] && [ -n "$(SPARE_CAPACITY_DISTANCE)" ] || { echo "spare-check: SPARE_REACH and SPARE_CAPACITY_DISTANCE are not set"; exit 1; }
+	@LAYOUT_DEF=$(SPARE_DEF) SPARE_LIST=$(SPARE_LIST) CHAIN_FILE=$(CHAIN_FILE) SPARE_REACH=$(SPARE_REACH) \
+	  SPARE_CAPACITY_DISTANCE=$(SPARE_CAPACITY_DISTANCE) $(CHECK_PNR) scripts/spare_check.tcl > $(CHECKS)/spare/report.log 2>&1; \
+	status=$$?; grep -E '^(spare|reach|chain|  |FAULT|SPARE|Error|\[ERROR)' $(CHECKS)/spare/report.log; \
+	[ $$status -eq 0 ] && grep -q '^SPARE CHECK PASS' $(CHECKS)/spare/report.log
+
 # the hand-off views, read afresh as the parent reads them, against the integration notes
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_DOCUMENT ?= doc/integration.rst
@@ -251,6 +263,13 @@ own-check-tests:
 	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib 2>&1 | grep -q "cells.txt line 2: 9 fields, expected 10" \
 	  || { echo "FAIL: power groups did not refuse tests/cases/power_groups_bad"; exit 1; }
 	@echo "ok: power groups rejected a cell table with a short line"
+	@rm -rf $(CHECKS)/bad/spare_input
+	@python3 tests/cases/spare_bad/make_case.py $(CHECKS)/bad/spare_input
+	$(call expect_faults,spare-check,tests/cases/spare_bad,\
+	  SPARE_DEF=$(CHECKS)/bad/spare_input/layout.def SPARE_LIST=$(CHECKS)/bad/spare_input/spare_modules.txt \
+	  CHAIN_FILE=$(CHECKS)/bad/spare_input/scan_chains.txt SPARE_REACH=20 SPARE_CAPACITY_DISTANCE=30,\
+	  "FAULT: spare_0_nor0/A is not tied" "FAULT: spare_0_inv0/Y drives u_near/A" "FAULT: spare_1_dff0 is in a scan chain" \
+	  "FAULT: spare_1_xor moved from" "FAULT: u_far lies .* beyond 20 um")
 	$(call expect_faults,stage-report,tests/cases/stage_report_bad,\
 	  STAGE_DB=tests/cases/stage_report_bad/layout.def STAGE_SDC=tests/cases/stage_report_bad/clock.sdc,\
 	  "FAULT: smoothing stage 1 uses" "u_smooth.window drives 30 loads" "FAULT: merge stage 1 uses")

@@ -21,7 +21,7 @@ LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 STAGE = flow/stage.sh
 SETTINGS = flow/config.mk tools/tools.mk flow/read_design.tcl $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).mk) \
-  $(if $(VARIANT),flow/$(VARIANT).mk)
+  $(if $(VARIANT),flow/$(VARIANT).mk $(VARIANT_SETTINGS))
 RTL = $(SOURCE_ROOT)/rtl/files.f $(addprefix $(SOURCE_ROOT)/,$(shell cat $(SOURCE_ROOT)/rtl/files.f 2>/dev/null))
 
 export TOP = $(DESIGN)
@@ -52,11 +52,18 @@ endef
 floorplan: synth
 	$(call layout_stage,floorplan,$(NETLIST),$(SDC_FILE) $(if $(OUTLINE_DEF),flow/outline.tcl $(OUTLINE_DEF)))
 	$(call layout_stage,pdn,$(RESULTS)/floorplan.odb,)
+ifneq ($(SPARE_MIX),)
+	$(call layout_stage,spare,$(RESULTS)/pdn.odb,)
+	@grep -h "^spare" $(LOGS)/spare.log
+	$(call layout_stage,scan_replace,$(RESULTS)/spare.odb,)
+else
 	$(call layout_stage,scan_replace,$(RESULTS)/pdn.odb,)
+endif
 
 global_place: floorplan
 	$(call layout_stage,global_place,$(RESULTS)/scan_replace.odb,flow/checks.tcl $(SDC_FILE))
-	$(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb,)
+	$(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb,$(if $(SPARE_MIX),flow/spare_clock.tcl))
+	$(if $(SPARE_MIX),@grep -h "^spare" $(LOGS)/scan_stitch.log)
 
 place: global_place
 	$(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb,flow/checks.tcl $(SDC_FILE))
@@ -141,16 +148,16 @@ views: eco-views
 # SIGNOFF_FLAGS such as --release or --record are passed on to the sign-off run
 SIGNOFF_FLAGS ?=
 
-# the layouts of the four releases are built one after the other, then the four configurations'
+# the layouts of the five releases are built one after the other, then the five configurations'
 # sign-offs and the own checks on their layouts run in SIGNOFF_STREAMS streams side by side, each
 # sign-off on SIGNOFF_CORES cores, whichever fails
-SIGNOFF_STREAMS ?= 2
-SIGNOFF_CORES ?= 7
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_$(ECO) $(GRADE_NAME) $(LP_NAME)
+SIGNOFF_STREAMS ?= 3
+SIGNOFF_CORES ?= 5
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_$(ECO) $(GRADE_NAME) $(LP_NAME) $(SPARE_NAME)
 SIGNOFF_STATUS = build/signoff_status
 
 signoff:
-	@$(MAKE) -s gds base-views views grade-views lp-views
+	@$(MAKE) -s gds base-views views grade-views lp-views spare-views
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@start=$$(date +%s); \
 	$(MAKE) -k -j $(SIGNOFF_STREAMS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)); \
@@ -246,6 +253,8 @@ ci-releases:
 	$(MAKE) grade-early grade-check-layout grade-check-layout-test
 	signoff run signoff/$(LP_NAME).toml --only lock,design
 	$(MAKE) lp-early lp-check-layout
+	signoff run signoff/$(SPARE_NAME).toml --only lock,design
+	$(MAKE) spare-early spare-check-layout
 
 design-files: rtl/files.f
 	python3 -c 'import json; design = json.load(open("design.json")); \
@@ -258,12 +267,15 @@ clean:
 # the project's own sign-off checks
 -include scripts/signoff_checks.mk
 
+include flow/release_targets.mk
 include eco/eco1.mk
 include grade/grade_1250.mk
 include lp/lp.mk
+include spare/spare.mk
 
 # the own checks of each configuration in make signoff
 SIGNOFF_OWN_CHECKS_$(DESIGN) = own-checks
 SIGNOFF_OWN_CHECKS_$(DESIGN)_$(ECO) = own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SOURCE)
 SIGNOFF_OWN_CHECKS_$(GRADE_NAME) = grade-own-checks
 SIGNOFF_OWN_CHECKS_$(LP_NAME) = lp-own-checks
+SIGNOFF_OWN_CHECKS_$(SPARE_NAME) = spare-own-checks

@@ -28,34 +28,7 @@ $(GRADE_DESIGN): $(ECO_SOURCE)/rtl/files.f scripts/eco_design.py grade/grade_$(G
 
 grade-design: $(GRADE_DESIGN)
 
-grade-synth: grade-design
-	@$(GRADE_MAKE) synth
-
-# the grade's floorplan takes the base floorplan's outline and pins
-grade-place: grade-design floorplan
-	@$(GRADE_MAKE) place
-
-grade-picture: grade-design floorplan
-	@$(GRADE_MAKE) picture
-
-grade-cts: grade-design floorplan
-	@$(GRADE_MAKE) cts
-
-grade-global-route: grade-design floorplan
-	@$(GRADE_MAKE) global_route
-
-grade-gds: grade-design floorplan
-	@$(GRADE_MAKE) gds
-
-grade-routed-picture: grade-design floorplan
-	@$(GRADE_MAKE) routed-picture
-
-grade-early: grade-place
-	signoff run signoff/$(GRADE_NAME).toml --early $(GRADE_BUILD)/layout/place.def
-
-# the floorplan check holds the grade to the base floorplan's die, pins and macros
-grade-check-layout: grade-place
-	@$(GRADE_MAKE) check-layout
+$(eval $(call release_targets,grade,$$(GRADE_MAKE),grade-design,$(GRADE_NAME),$(GRADE_BUILD)))
 
 # and fails on an outline with scan_in[0] one track east and u_mbank2 mirrored
 GRADE_BAD_OUTLINE = $(GRADE_BUILD)/check_tests/outline.def

@@ -9,37 +9,9 @@ LP_MAKE = $(MAKE) -s VARIANT=$(LP) BUILD=$(LP_BUILD) SOURCE_ROOT=$(ECO_SOURCE)
 LP_LOAD_MAX_MW = 18.25
 LP_IDLE_MAX_MW = 1.421
 
-.PHONY: lp-synth lp-place lp-picture lp-cts lp-global-route lp-gds lp-views lp-write-views lp-routed-picture lp-own-checks \
-  lp-early lp-check-layout lp-reports lp-power-groups lp-power-bound-test
+.PHONY: lp-views lp-write-views lp-own-checks lp-power-groups lp-power-bound-test
 
-lp-synth: eco-source
-	@$(LP_MAKE) synth
-
-# the floorplan takes the base floorplan's outline and pins
-lp-place: eco-source floorplan
-	@$(LP_MAKE) place
-
-lp-picture: eco-source floorplan
-	@$(LP_MAKE) picture
-
-lp-cts: eco-source floorplan
-	@$(LP_MAKE) cts
-
-lp-global-route: eco-source floorplan
-	@$(LP_MAKE) global_route
-
-lp-gds: eco-source floorplan
-	@$(LP_MAKE) gds
-
-lp-routed-picture: eco-source floorplan
-	@$(LP_MAKE) routed-picture
-
-lp-early: lp-place
-	signoff run signoff/$(LP_NAME).toml --early $(LP_BUILD)/layout/place.def
-
-# the floorplan check holds the build to the base floorplan's die, pins and macros
-lp-check-layout: lp-place
-	@$(LP_MAKE) check-layout
+$(eval $(call release_targets,lp,$$(LP_MAKE),eco-source,$(LP_NAME),$(LP_BUILD)))
 
 # release 1.3's views, held to release 1.1's LEF: size, pins and supply pins
 lp-views: lp-gds eco-views
@@ -67,8 +39,4 @@ lp-power-bound-test:
 	  "FAULT: load window: standard cells")
 
 # the fixed-latency and power reports in runs/, from the last own checks
-lp-reports:
-	@$(LP_MAKE) latency-report LATENCY_REPORT=runs/fixed_latency_$(LP).rst \
-	  REPORT_COMMAND='make lp-own-checks; make lp-reports RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'
-	@$(LP_MAKE) power-summary POWER_SUMMARY=runs/power_$(LP).rst POWER_LIMITS=signoff/$(LP_NAME).limits.toml \
-	  CHECK_SOURCE=$(ECO_SOURCE) REPORT_COMMAND='make lp-own-checks; make lp-reports RUN_NAME="$(RUN_NAME)" RUN_COMMIT=$(RUN_COMMIT)'
+$(eval $(call release_reports,lp,$$(LP_MAKE),$(LP_NAME)))

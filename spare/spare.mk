@@ -1,0 +1,28 @@
+# release 1.4: release 1.3 built again with spare modules in its base layers (flow/spare.mk), from
+# the patched copy of the RTL in release 1.1's outline and with its pins
+SPARE = spare
+SPARE_NAME = $(DESIGN)_$(SPARE)
+SPARE_BUILD = build/$(SPARE_NAME)
+SPARE_MAKE = $(MAKE) -s VARIANT=$(SPARE) BUILD=$(SPARE_BUILD) SOURCE_ROOT=$(ECO_SOURCE)
+
+.PHONY: spare-views spare-write-views spare-own-checks
+
+$(eval $(call release_targets,spare,$$(SPARE_MAKE),eco-source,$(SPARE_NAME),$(SPARE_BUILD)))
+
+# the bounds of release 1.3's power check hold for release 1.4
+spare-own-checks:
+	@$(SPARE_MAKE) own-checks spare-check CHECK_SOURCE=$(ECO_SOURCE) POWER_LOAD_MAX_MW=$(LP_LOAD_MAX_MW) POWER_IDLE_MAX_MW=$(LP_IDLE_MAX_MW)
+
+# release 1.4's views, held to release 1.1's LEF, and the list of spare cells for a metal fix
+spare-views: spare-gds eco-views
+	@$(SPARE_MAKE) spare-write-views
+
+spare-write-views:
+	$(call write_views,$(SPARE_BUILD),$(ECO_BUILD)/views/$(DESIGN).lef)
+	@LAYOUT_DEF=$(SPARE_BUILD)/layout/final.def SPARE_CELLS=$(SPARE_BUILD)/views/$(DESIGN)_spare_cells.txt \
+	  $(PNR) scripts/spare_list.tcl > $(SPARE_BUILD)/logs/spare_list.log 2>&1 || { tail -5 $(SPARE_BUILD)/logs/spare_list.log; exit 1; }
+	@grep "^spare cells listed" $(SPARE_BUILD)/logs/spare_list.log
+
+# the fixed-latency and power reports in runs/, from the last own checks, against release 1.3's
+# locked limits
+$(eval $(call release_reports,spare,$$(SPARE_MAKE),$(LP_NAME)))

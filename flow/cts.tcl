@@ -92,6 +92,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a build may keep the spare gates off the tree while it is built, and join each to the nearest
+# leaf of its root gate's branch afterwards, so that the builder balances no spare sink
+set spare_clocks {}
+if {[info exists ::env(SPARE_CLOCK_AFTER_TREE)] && $::env(SPARE_CLOCK_AFTER_TREE)} {
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_icg [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
+      error "spare gate [$inst getName] has no clock"
+    }
+    lappend spare_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
 # tree
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
@@ -212,6 +227,30 @@ foreach {iterm root} $memory_clocks {
   }
   lappend memory_buffers $iterm
   puts [format "memory clock %s: fed from %s, arrival %.1f ps" $name [[$feed_input getNet] getName] [arrival $name]]
+}
+foreach {iterm root} $spare_clocks {
+  lassign [$iterm getAvgXY] found spot_x spot_y
+  set best ""
+  foreach net [tree_nets $root] {
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![is_clock_buffer [$load getInst]]} { set leaf 1 }
+    }
+    set driver [driver_pin $net]
+    if {!$leaf || $driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $spot_x) + abs($y - $spot_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$root getName] for [pin_name $iterm]"
+  }
+  $iterm connect [lindex $best 1]
+}
+if {[llength $spare_clocks]} {
+  puts "spare gates joined to the nearest leaf of their root gate's branch: [expr {[llength $spare_clocks] / 2}]"
 }
 detailed_placement
 estimate_parasitics -placement

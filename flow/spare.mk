@@ -35,3 +35,7 @@ export SPARE_WEIGHT_BOXES =
 # the spare check counts the modules within this distance (um, x plus y) of each cell: a fix of
 # up to four flops and 24 gates within it needs three modules
 export SPARE_CAPACITY_DISTANCE = 30
+# the gates leave the tree while it is built and join the nearest leaf of their root gate's
+# branch after it, so that the builder balances no spare sink: at the power check 15.961 mW
+# against 16.074 mW with the gates on the tree (runs 35 and 36)
+export SPARE_CLOCK_AFTER_TREE = 1

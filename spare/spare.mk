@@ -5,7 +5,7 @@ SPARE_NAME = $(DESIGN)_$(SPARE)
 SPARE_BUILD = build/$(SPARE_NAME)
 SPARE_MAKE = $(MAKE) -s VARIANT=$(SPARE) BUILD=$(SPARE_BUILD) SOURCE_ROOT=$(ECO_SOURCE)
 
-.PHONY: spare-views spare-write-views spare-own-checks
+.PHONY: spare-views spare-write-views spare-own-checks spare-marked-picture
 
 $(eval $(call release_targets,spare,$$(SPARE_MAKE),eco-source,$(SPARE_NAME),$(SPARE_BUILD)))
 
@@ -26,3 +26,11 @@ spare-write-views:
 # the fixed-latency and power reports in runs/, from the last own checks, against release 1.3's
 # locked limits
 $(eval $(call release_reports,spare,$$(SPARE_MAKE),$(LP_NAME)))
+
+# the routed layout with every spare cell drawn as a black mark, as doc/images/layout_spare.png
+# shows it
+spare-marked-picture: spare-gds
+	@PICTURE_DEF=$(SPARE_BUILD)/layout/final.def PICTURE_PNG=$(SPARE_BUILD)/layout/final_spare.png \
+	  PICTURE_MARK=$(SPARE_BUILD)/layout/spare_modules.txt klayout -zz -r flow/picture.py > $(SPARE_BUILD)/logs/picture_spare.log 2>&1 \
+	  || { tail -5 $(SPARE_BUILD)/logs/picture_spare.log; exit 1; }
+	@echo "picture: $(SPARE_BUILD)/layout/final_spare.png"

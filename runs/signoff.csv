@@ -80,3 +80,25 @@ fpn_merge_lp,standard_cell_power_mw,15.5393
 fpn_merge_lp,synth_cells,49544
 fpn_merge_lp,timed_endpoints,50964
 fpn_merge_lp,wire_length_um,345675
+fpn_merge_spare,bench_idle_end_ns,243122
+fpn_merge_spare,bench_idle_start_ns,236010
+fpn_merge_spare,bench_lanes,4
+fpn_merge_spare,bench_load_end_ns,177100
+fpn_merge_spare,bench_load_start_ns,61504
+fpn_merge_spare,bench_pixel_cycles,1095
+fpn_merge_spare,cell_area_um2,9498.7
+fpn_merge_spare,core_area_um2,26220
+fpn_merge_spare,die_area_um2,26943.7
+fpn_merge_spare,excepted_endpoints,136
+fpn_merge_spare,exceptions,12
+fpn_merge_spare,hold_slack_ns,0.00947
+fpn_merge_spare,max_delays_ns,4.889
+fpn_merge_spare,period_ns,0.889
+fpn_merge_spare,pixel_cycles_at_4_lanes,1095
+fpn_merge_spare,power_mw,97.7914
+fpn_merge_spare,setup_slack_ns,0.025627
+fpn_merge_spare,standard_cell_power_mw,15.6452
+fpn_merge_spare,standard_cell_power_spare_mw,15.6452
+fpn_merge_spare,synth_cells,49544
+fpn_merge_spare,timed_endpoints,50964
+fpn_merge_spare,wire_length_um,349045

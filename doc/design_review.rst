@@ -166,3 +166,37 @@ P5    medium    The idle cap was written as 1.42 mW, which release 1.1's    The 
 ====  ========  ==========================================================  ==================================================  ========================================
 
 The review also split the budget: Vt recovery can give at most the leakage, and the hold buffers a few hundredths of a mW, so most of the cut must come from the tree's sizing and the gating.
+
+
+Spare-cell base (release 1.4)
+-----------------------------
+
+Release 1.4's plan, the spare-cell base of release 1.3, was reviewed against the requirements, release 1.3's records and settings and the sign-off's documentation, for failures in ordinary operation, at limits and mode changes, and against the budgets. The plan was changed for each finding before the first run, and each is covered as the last column says; the make targets named there are those of ``spare/spare.mk`` and ``scripts/signoff_checks.mk``.
+
+====  ========  ==================================================  ============================================  ==================================================
+#     severity  failing case                                        fix                                           covered by
+====  ========  ==================================================  ============================================  ==================================================
+S1    high      The plan tied the spare flops' clock pins. The      Each module has an ``ICGx1`` whose enable     The sign-off's ``constrained`` of
+                timer's constraint check reports every register     and test enable are tied low and whose clock  ``fpn_merge_spare``: no register clock pin without
+                clock pin that no clock reaches, so 80 spare flops  pin joins the gated clock of the nearest      a clock (early run on run 30's placement, and run
+                stop the flow's check before global placement and   unit's root gate; both spare flops take its   30's sign-off). The flow's own timer still found
+                fail the sign-off's; no allow kind covers a         output.                                       the spare clock pins unclocked (run 28), so the
+                register, and a clock defined on the spare pins                                                   flow's constraint check at global placement, which
+                would time no path.                                                                               CI runs (``spare-place``), leaves out exactly
+                                                                                                                  those pins and fails on any other item.
+S2    high      The scan stitch takes every ``SDFH*`` instance.     Flop replacement, gate test enables, chain    The own scan shift check on the routed
+                Clocked spares would join the chains, about seven   stitching and tie removal skip every          ``fpn_merge_spare`` (``spare-own-checks``); the
+                a chain, and with their scan enable tied low each   ``spare_*`` instance.                         spare check reads the chain file and fails on a
+                would load its tied data in shift, so every such                                                  spare flop in it (``tests/cases/spare_bad``, in
+                chain shifts out a constant.                                                                      ``own-check-tests``).
+S3    medium    The plan claimed a 20 um reach from about 40        A uniform grid of at most 20 um pitch over    The spare check's reach figure on the routed
+                density-weighted modules; weighting thins the       the core, modules added where a halo cuts     layout (18.47 um on runs 30 and 36, bound 20 um), and its
+                sparse half to a 22.6 um pitch, and cells below a   the grid, weighting that only adds: about 50  bad input with a cell beyond the reach
+                halo edge midway between columns lie beyond 20 um.  modules.                                      (``tests/cases/spare_bad``).
+S4    medium    The plan said the chain file stays release 1.3's,   Only the chain count and lengths stay         The views of release 1.4 (``spare-views``) with
+                but placement around the fixed modules moves flops  release 1.3's; the chain file is written      their chain file and the views check; scan shift
+                across the stitch's bands, so release 1.3's         anew from the placement and handed over with  through the 12 chains in the own checks.
+                patterns would shift wrong data on release 1.4.     release 1.4.
+====  ========  ==================================================  ============================================  ==================================================
+
+The review also found that a module of the first mix is 6.86 um wide and 1.85 um2, 7.83 um and 2.1 um2 with the gate; that no spare cell is on the build's don't-use lists; and that the tied data, scan-in and scan-enable pins are constant and raise no unconstrained endpoint, which the sign-off's ``constrained`` check of runs 30 and 36 bore out in both modes. The capacity claim was restated to count the modules within 30 um, which the spare check reports: on release 1.4 (run 36), 117 standard cells have one module within 30 um and 3,501 have two, most of them along the core's edges and the rest beside the macro row, so a fix of the plan's full size there draws on modules further away or becomes a base-layer change.

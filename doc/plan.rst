@@ -411,3 +411,56 @@ Limits that bound it
 Setup at SS must hold at 889 ps (release 1.1 had +42.3 ps), so a slower tree is paid for in setup slack and hold. Port registers stay within the sign-off's port skew. The memories' clock lead on the mean register is held to 100 +- 15 ps on the routed tree: the feeds are chosen after the leaves are built and sized, a feed that the placed buffers leave late moves up the tree, and the ECO stage weakens the buffer of an early memory on the routed tree (``flow/memory_lead.tcl``). The tree stays under half the period in insertion and a tenth in skew, and the root gates' enables stay timed against the early arrival. Idle power must not exceed release 1.1's 1.421 mW. SLVT stays under 25%, static IR drop under 3%, and the fixed-latency paths keep their stage use and fanout limits. The SS leakage of the SLVT cells is reported before and after (``make slvt-leakage``).
 
 The first runs use release 1.1's RTL unchanged: synthesis, the tree and the placement settings are the levers. An RTL change for power needs the power report that shows its group, goes in as a patch of its own on the 1.1 copy, passes the same testbench with the same cycle counts and latencies, and has its own design review. A target that three different, well-founded attempts miss stays listed with its best figure and its cause.
+
+Spare-cell base (release 1.4)
+-----------------------------
+
+Releases 1.0 to 1.3 hold no spare cells, so a fix after tape-out would need new base layers. Release 1.4 is release 1.3 built again with spare cells in its base layers, so that a later fix of a few gates and flops can be made in metal and vias alone. It keeps release 1.1's function (the patched copy of the RTL, no RTL change), release 1.3's 889 ps ``clk``, clock gating, tree and power settings, and release 1.1's outline, pins, macro placement, supply pins and LEF. Its settings are ``flow/spare.mk``, which takes ``flow/lp.mk`` whole and adds the spare stage's own; its targets are in ``spare/spare.mk``, its build folder is ``build/fpn_merge_spare`` and its sign-off configuration ``signoff/fpn_merge_spare.toml``, which includes release 1.3's locked limits as they are.
+
+Spare modules
+~~~~~~~~~~~~~
+
+A module is 15 cells abutted in one row, in this order (``SPARE_MIX``):
+
+==========  ===========  =====  ===============================================================
+role        cell         count  pins
+==========  ===========  =====  ===============================================================
+clock gate  ``ICGx1``    1      ``ENA`` and ``SE`` tied low, ``CLK`` on a root gate's clock
+flops       ``SDFHx1``   2      clocked by the module's gate; ``D``, ``SE`` and ``SI`` tied low
+NAND        ``NAND2x1``  2      inputs tied high
+tie low     ``TIELOx1``  1      drives the module's pins tied low
+tie high    ``TIEHIx1``  1      drives the module's pins tied high
+NOR         ``NOR2x1``   2      inputs tied low
+inverters   ``INVx2``    2      one tied low, one tied high
+AOI         ``AOI22x1``  1      inputs tied low
+OAI         ``OAI22x1``  1      inputs tied high
+XOR         ``XOR2x1``   1      inputs tied low
+buffer      ``BUFx4``    1      input tied low
+==========  ===========  =====  ===============================================================
+
+The cells are LVT (``SPARE_VT``), so the SLVT share is unaffected. A module is 7.83 um wide and 2.1 um2. Every spare instance is named ``spare_<module>_<role>``, and its nets ``spare_<module>_lo``, ``_hi`` and ``_gclk``. Only the gate's output is connected, to the module's two flops; every other spare output is open.
+
+Pitch, reach and count
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every standard cell must lie within 20 um, along x plus y, of a module's centre. On a square grid of pitch p the farthest point from a grid point is p away by that measure, so the modules stand on a uniform grid of at most 20 um pitch (``SPARE_PITCH``): the fewest columns and rows that span the 204.9 x 128.0 um core at that pitch, 11 x 7 points 18.63 x 18.28 um apart, each in the middle of its tile, so that no point of a tile lies more than 18.46 um from its centre. A point that falls in a macro or its halo gets no module. The stage then samples every row site and puts a module at the legal place nearest to the site that lies furthest from every module, until none lies beyond 20 um (``SPARE_REACH``); where a halo cuts the grid, these modules stand next to the halo's edge. Each module takes the legal place on the row grid nearest to its point, clear of taps and of the other modules. Density weighting (``SPARE_WEIGHT_BOXES``, boxes that get a grid of their own) only adds modules and is empty in this build: the uniform grid already keeps every row site within 18.5 um.
+
+The core's grid has 77 points, of which 23 fall in the macro row and its halos; the reach then adds 3 modules beside the halos, so the build has 57 modules and 855 cells (run 30, ``runs/spare_base.rst``): 1.5% of the placed cells and 1.3% of the cell area.
+
+Capacity and what a fix may do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A module gives two flops with a gated clock and ten gates. The capacity is set for a fix of up to four flops and 24 gates within 30 um of its place, which three modules provide. The spare check counts the modules within 30 um of every standard cell (``SPARE_CAPACITY_DISTANCE``). A change of ECO 1's size (81 cells, 58 of them compares spread over eight lanes) stays a base-layer change.
+
+A later fix in metal only may connect and disconnect pins of spare cells and existing cells, and reroute wires and vias on M1 to M7. It may not add, remove, move or resize any cell, fill and decap included, so the fix's logic comes from the spares alone. A spare input that the fix uses leaves its module's tie net, and every input that it does not use stays on the tie. A spare flop that the fix uses takes its module's gated clock; a gate that must run with its unit takes an enable in place of its tie. A fix that needs more than the spares within reach is a base-layer change.
+
+How the stage builds them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage (``flow/spare.tcl``) runs after the power grid and before scan flop replacement and global placement, and writes ``spare.odb`` and the listing ``spare_modules.txt`` of every module and cell with its place. Its cells are fixed (``LOCKED``) on the row grid in the row's orientation, so that placement, the clock tree, repair and fill work around them. The tie nets and every spare cell but the gate and the flops are ``dont_touch``, since repair gives each tied pin a tie cell of its own otherwise (run 29); the gate and the flops stay free, since the tree builder connects their clock pins.
+
+The gate's clock pin joins the gated clock of a root gate, which stops in idle, before the tree is built. No register is placed at the spare stage, so the pin stays open through global placement, and the scan stitch stage, once the registers are placed, joins each gate to the root gate that clocks the register nearest to it (``flow/spare_clock.tcl``). A first build joined every gate at the spare stage to the first root gate, so that global placement saw one clock net reaching all 57 modules. On its placement the tree builder needed 630 clock buffers against release 1.3's 535, for 0.58 mW more; with the pins open through global placement it needed 521. The tree stage also takes the gates' clock pins off while the tree is built and joins each to the nearest leaf net of the same root gate's branch afterwards (``SPARE_CLOCK_AFTER_TREE``), so that the builder balances no spare sink: 489 buffers, and 15.961 mW by the power check against 16.074 (runs 29 to 36, ``runs/spare_base.rst``). The scan stages (flop replacement, gate test enables, stitching, removal of unloaded ties) skip every ``spare_`` instance, so the chain count and the chain lengths stay release 1.3's, while the order in each chain follows the new placement and the chain file is written anew and handed over with release 1.4. The mean register arrival that sets the memory clock lead leaves the spare flops out.
+
+The sign-off's timer finds the spare flops clocked (``constrained``: no register clock pin without a clock). The flow's timer carries the gate's tied-low enable through to its output as a constant and reports the spare flops' clock pins as unclocked, so the flow's constraint check (``flow/checks.tcl``) leaves out the pins named ``spare_<module>_dff<n>/CLK`` under unclocked register pins, and still fails on every other item.
+
+The spare cells are reported apart from the design's size: the instance report lists them as a class of their own, outside the placed count, and the power check gives them a class of their own, which holds their leakage and the spare gates' clock pins.

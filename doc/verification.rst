@@ -299,6 +299,8 @@ target                 what it judges
                        pins, edges and layers, model arcs at SS and FF, chains, eight copies on
                        the track grid; run at the end of ``make views``
 ``instance-report``    every instance in a class, and what each hold buffer protects
+``spare-check``        release 1.4's spare modules: places, ties, open outputs, no spare flop in a
+                       chain, and the 20 um reach of every standard cell
 =====================  ==========================================================================
 
 Two records in ``runs/`` are written from these checks' tables on the signed-off layout: ``make latency-report`` writes ``runs/fixed_latency.rst`` from the stage report, with each stage's longest path, slack and largest register fanout, and ``make power-summary`` writes ``runs/power.rst`` from the power check, with the power by group, the SRAMs and what each root clock gate clocks. Both read the tables of the last ``make own-checks`` and name the run given in ``RUN_NAME`` and the commit in ``RUN_COMMIT``. ``make hold-classes`` reads the clock tree stage's database and lists its hold endpoints by path and mode (``runs/closure.rst``). These three are reports and judge nothing.
@@ -317,8 +319,17 @@ Power recovery
 
 Release 1.3 runs the locked bench and the ECO's bench patch as they are, at 889 ps, with release 1.1's ``design.json``; its sign-off runs them on the RTL and on both netlists of its own layout, whose clock gates differ from release 1.1's (``ICGx2`` to ``ICGx4`` in banks of up to 12 bits), and proves the netlists equal to the RTL. Its own checks (``make lp-own-checks``) add two bounds to the power check: the full-load window at most 18.25 mW and the idle window at most 1.421 mW, and ``make lp-power-bound-test`` shows the check failing on release 1.1's layout with these bounds (21.476 mW). The memory clock lead is judged on the routed tree by the clock report, as for the grade. ``own-check-tests`` gives ``scripts/power_groups.py`` a cell table with a short line, which it refuses. The split by group is a report: nothing judges it, and its classes follow the instance names that each stage gives its cells.
 
+Spare-cell base
+---------------
+
+Release 1.4 runs the locked bench and the ECO's bench patch as release 1.3 does; its sign-off runs them on the RTL and on both netlists of its own layout, whose 855 spare cells have their inputs on their modules' tie cells and their outputs open, and proves the netlists equal to the RTL. ``make spare-own-checks`` runs the own checks above with release 1.3's power bounds, and ``spare-check`` (``scripts/spare_check.tcl``) on the routed layout against the spare stage's listing: every spare cell in its listed place, fixed, every spare input on its own module's tie cells but the clock pins, the gate's clock from the design's tree and the flops' from their module's gate, no load on a spare output but the gate's flops, no spare flop in the chain file, and every standard cell within 20 um (x plus y) of a module's centre. It also counts the modules within 30 um of each cell. ``own-check-tests`` gives it a layout of two modules with an untied input, a loaded output, a spare flop in a chain, a moved cell and a cell beyond the reach (``tests/cases/spare_bad/make_case.py``), and requires all five faults.
+
 Known weaknesses
 ----------------
+
+- The flow's timer finds the spare flops' clock pins unclocked behind their gates' tied enables, so the flow's constraint check leaves out exactly those pins (``flow/checks.tcl``). The sign-off's ``constrained`` check finds them clocked; no check of the project's own confirms the clock reaches them.
+- No run switches a spare cell: the bench and the power check see them tied, and a later metal fix that uses them is not simulated here.
+- The spare check measures the reach from each cell's centre to a module's centre. The capacity of three modules within 30 um holds for most cells but not for those along the core's edges and beside the macro row, which have one or two (``runs/spare_base.rst``); the check reports this and does not fail on it.
 
 - The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
 - The cuts place ``rst_n`` against the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, as ``done_race`` does, and half a cycle from the nearest ``cfg_clk`` edge. No run asserts it close to the edge that opens the last cycle before the setting edge.

@@ -74,3 +74,9 @@ Release 1.3
 -----------
 
 Release 1.3 is commit ``f0c3433``, the power recovery for the NPU's eight copies. It is release 1.1's RTL built again at the same 889 ps ``clk`` (``signoff/fpn_merge_lp.toml``, ``build/fpn_merge_lp``), in release 1.1's outline and with its pins, macros and supply pins, and its LEF is release 1.1's file. Clock gates of twice the drive in banks of up to 12 bits and a clock tree of smaller buffers cut the standard cells' power over the sign-off's full-load window from 21.144 to 15.539 mW, against a goal of 17.97 mW, on release 1.1's RTL with no change (``power_recovery.rst``). The record run from a clean clone of ``151123a`` took 101 minutes for the four configurations, with their sign-offs in two streams side by side, and passed each; its own checks ran only on release 1.0's layout, by a fault of ``make signoff`` that ``7161ce5`` mends, and passed on the other three layouts when run on that build afterwards. The release run on that build passed in 32 minutes.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``674c11e``, the spare-cell base of release 1.3 for a later fix in metal alone. It is release 1.3 built again (``signoff/fpn_merge_spare.toml``, ``build/fpn_merge_spare``) with 57 spare modules, 855 cells, fixed in its base layers on a grid of at most 20 um, in release 1.1's outline and with its pins, macros and supply pins, and its LEF is release 1.1's file (``spare_base.rst``). The record run from a clean clone of ``b77c8ed`` took 146 minutes for the five configurations, in three streams side by side, and each passed the sign-off; the own checks passed on releases 1.0 to 1.3 and failed on release 1.4's memory clock leads (four pins at 115.7 to 130.9 ps against 100 +- 15 ps). The release run on that build passed in 30 minutes. Release 1.4 stands open on the memory leads (``release-1.4.rst``).
+

@@ -175,7 +175,9 @@ close $file
 if {[dict size $chains] != $::env(SCAN_CHAINS)} {
   fault "[dict size $chains] scan chains, not $::env(SCAN_CHAINS)"
 }
+# spare flops stay out of the chains; the spare check fails on one that is in a chain
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $members [$inst getName]]} {
     fault "scan flop [$inst getName] is in no chain"
   }

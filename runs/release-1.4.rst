@@ -184,7 +184,14 @@ stage's handling. The routed layout with every spare cell marked in black is
 CI
 --
 
-CI_RESULT
+CI (``bash .ci/run`` with an empty ``HOME``) failed on ``c835fe4`` in a clean clone: the
+floorplan and scan check (``scripts/check_layout.tcl``) took release 1.4's 114 spare flops for
+scan flops in no chain. Commit ``7bdf760`` leaves ``spare_`` instances out of that check (the
+spare check fails on a spare flop in a chain), and CI then passed in a clean clone of
+``7bdf760`` in 697 s, run alone, within the 20-minute aim. It runs release 1.4's lock and
+design checks, its flow through placement with the early sign-off and the flow's constraint
+check at global placement, its floorplan check, and the spare check on its bad input. The
+record run did not use that check, so its verdicts stand.
 
 Open items
 ----------

@@ -681,6 +681,7 @@ module fpn_merge_tb;
   logic [65:0] out_waiting_word = '0;
   int first_smooth_cycle = 0;
   int last_smooth_cycle = 0;
+  int last_row_smooth_cycle = 0;
   realtime first_smooth_time = 0;
   realtime last_merged_time = 0;
   realtime last_output_time = 0;
@@ -809,6 +810,9 @@ module fpn_merge_tb;
           if (smooth_count == 0) begin
             first_smooth_cycle <= cycle;
             first_smooth_time <= $realtime;
+          end
+          if (smooth_count % smooth_row_words == 0) begin
+            last_row_smooth_cycle <= cycle;
           end
           last_smooth_cycle <= cycle;
           smooth_count <= smooth_count + 1;
@@ -1510,8 +1514,9 @@ module fpn_merge_tb;
       fail("stream input valid in the idle window");
     end
 
+    // the row period, from the first word of the first smoothed row to the first word of the last
     pixels = smooth_count / smooth_row_words * 30;
-    pixel_cycles = ceil_div(last_smooth_cycle - first_smooth_cycle, pixels - 1);
+    pixel_cycles = ceil_div(last_row_smooth_cycle - first_smooth_cycle, pixels - 30);
     $display("FIGURE pixel_cycles %0d", pixel_cycles);
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE load_start_ns %0d", $rtoi(first_smooth_time));

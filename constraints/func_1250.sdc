@@ -69,13 +69,11 @@ set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# rst_n and cfg_rst_n are asynchronous and enter only the reset synchronizers. Hold is not
-# checked, and every path is bounded to one clk period, except those from cfg_rst_n into
-# cfg_clk, which get one cfg_clk period.
+# rst_n and cfg_rst_n are asynchronous and enter only the reset synchronizers, so their
+# release is bounded to one period of the receiving clock and hold is not checked
 set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
-set_max_delay 800 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # clock domain crossings

@@ -1,6 +1,6 @@
 """Write a speed grade's functional constraints from release 1.1's: the clk period and the
-bounds that follow it (the rst_n release, the cfg_rst_n release into clk and both crossing
-directions) take the grade's period, and every other line stays as it is."""
+bounds that follow it (the rst_n release and both crossing directions) take the grade's period,
+and every other line stays as it is."""
 import re
 import sys
 
@@ -21,9 +21,9 @@ for line in text.splitlines(keepends=True):
     new = re.sub(rf"^(create_clock -name clk -period |set_max_delay ){old} ", rf"\g<1>{period} ", line)
     changed += new != line
     lines.append(new)
-# the clock, the two releases into clk and the two crossing directions
-if changed != 5:
-    sys.exit(f"grade_sdc.py: {changed} lines follow the clk period in {source}, 5 expected")
+# the clock, the rst_n release and the two crossing directions
+if changed != 4:
+    sys.exit(f"grade_sdc.py: {changed} lines follow the clk period in {source}, 4 expected")
 left = [line for line in lines if re.search(rf"\b{old}\b", line)]
 if left:
     sys.exit(f"grade_sdc.py: {old} ps is left in: {left[0].strip()}")

@@ -25,7 +25,7 @@ else
 BENCH_RTL = $(BENCH_DIR)/rtl/files.f
 endif
 
-.PHONY: bench-build bench-run bench-poppy
+.PHONY: bench-build bench-run bench-poppy cfg-regs-test
 
 $(BENCH_DIR)/%.v: $(KIT_VERILOG)/%.v
 	@mkdir -p $(BENCH_DIR)
@@ -59,3 +59,13 @@ bench-run: $(BENCH_BIN)
 
 bench-poppy: $(BENCH_RAMS) $(BENCH_RTL) $(BENCH_TB)
 	poppy sim --timescale 1ns/1ps -I$(BENCH_INC) --top $(BENCH_TOP) $(BENCH_SOURCES) $(RUN)
+
+# the directed test of the register block alone, on the RTL of RTL_SOURCE; the log holds its verdict
+CFG_REGS_LOG ?= $(BENCH_DIR)/cfg_regs_test.log
+CFG_REGS_SOURCES = $(addprefix $(RTL_SOURCE)/rtl/,fpn_pkg.sv sync_2ff.sv reset_sync.sv cfg_regs.sv) tests/cfg_regs/cfg_regs_tb.sv
+
+cfg-regs-test:
+	@mkdir -p $(dir $(CFG_REGS_LOG))
+	@poppy sim --timescale 1ns/1ps --top cfg_regs_tb $(CFG_REGS_SOURCES) > $(CFG_REGS_LOG) 2>&1; status=$$?; \
+	grep -E '^(reason|TEST|FAIL)' $(CFG_REGS_LOG); \
+	[ $$status -eq 0 ] && grep -q '^TEST PASS' $(CFG_REGS_LOG)

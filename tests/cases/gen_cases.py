@@ -392,6 +392,55 @@ def flags_case(seed):
     return [clamping_level(rng, True, False), clamping_level(rng, False, True), outside_clamp_level(rng)]
 
 
+# column bounds of a strip: WIDTH 4095 and 4094, whose bound of strip 0 lies above 4096, with clamps
+# inside strip 0 alone; and 138 strips past a WIDTH of 8, whose strip 137 starts more than 4096
+# columns past the image, with no clamp inside the image
+
+def strip_clamp_level(rng, width):
+    config = fpn.LevelConfig(channels=16, height=1, width=width, strips=2, coarse_en=0, cshift=0)
+    inputs = random_inputs(rng, config)
+    weights = base_weights(rng, config)
+    sums = [fpn.merge_sums(config, weights, inputs.features[strip], None) for strip in range(2)]
+    columns = fpn.inside(fpn.strip_columns(1), width)
+    requantize_to(sums[1][:, columns].reshape(-1, 64), weights.scale_lat, weights.shift_lat, np.max, 120)
+    merged = merged_strips(config, weights, inputs)
+    sums = [fpn.smoothing_sums(weights, merged[strip])[:, 1:31] for strip in range(2)]
+    columns = fpn.inside(fpn.smoothed_columns(1), width)
+    requantize_to(sums[1][:, columns].reshape(-1, 64), weights.scale_sm, weights.shift_sm, np.max, 120)
+    level = Level(config, weights, inputs, fpn.run_level(config, weights, inputs))
+    expect_flags(level, True, True)
+    merged = level.result.merged
+    if (fpn.merge_clamped(config, weights, inputs.features[1], None, 1)
+            or fpn.smooth_clamped(config, weights, merged[1], 1)):
+        raise ValueError("strip 1 clamps")
+    return level
+
+
+def column_bound_case(seed):
+    rng = np.random.default_rng(seed)
+    return [strip_clamp_level(rng, 4095), strip_clamp_level(rng, 4094)]
+
+
+def surplus_strips_case(seed):
+    rng = np.random.default_rng(seed)
+    config = fpn.LevelConfig(channels=2, height=1, width=8, strips=138, coarse_en=0, cshift=0)
+    inputs = random_inputs(rng, config)
+    weights = base_weights(rng, config)
+    sums = fpn.merge_sums(config, weights, inputs.features[0], None)
+    columns = fpn.inside(fpn.strip_columns(0), config.width)
+    requantize_to(sums[:, columns].reshape(-1, 64), weights.scale_lat, weights.shift_lat, np.max, 100)
+    merged = fpn.merge_strip(config, weights, inputs.features[0], None, 0)
+    sums = fpn.smoothing_sums(weights, merged)[:, 1:31]
+    columns = fpn.inside(fpn.smoothed_columns(0), config.width)
+    requantize_to(sums[:, columns].reshape(-1, 64), weights.scale_sm, weights.shift_sm, np.max, 100)
+    level = Level(config, weights, inputs, fpn.run_level(config, weights, inputs))
+    expect_flags(level, False, False)
+    surplus = fpn.merge_sums(config, weights, inputs.features[137], None)
+    if not np.any(fpn.clamped(surplus, weights.scale_lat, weights.shift_lat)):
+        raise ValueError("strip 137 would clamp nowhere if it lay inside the image")
+    return [level]
+
+
 CASES = {
     "workload": lambda: simple_case(101, channels=128, height=3, width=59, strips=2, coarse_en=1, cshift=4),
     "bank_rotation": lambda: simple_case(102, ramp_coarse_image, channels=2, height=3, width=59, strips=2,
@@ -407,10 +456,12 @@ CASES = {
     "framing": lambda: simple_case(111, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
     "done_race": lambda: simple_case(112, channels=2, height=1, width=29, strips=1, coarse_en=1, cshift=4),
     "sat_flags": lambda: flags_case(113),
+    "column_bound": lambda: column_bound_case(114),
+    "surplus_strips": lambda: surplus_strips_case(115),
 }
 
 # the cases that the bench also runs at 2 lanes, in tests/cases/two_lanes
-TWO_LANE_CASES = ["two_channels", "odd_height", "backpressure", "sat_flags"]
+TWO_LANE_CASES = ["two_channels", "odd_height", "backpressure", "sat_flags", "column_bound"]
 
 
 # files

@@ -148,16 +148,16 @@ views: eco-views
 # SIGNOFF_FLAGS such as --release or --record are passed on to the sign-off run
 SIGNOFF_FLAGS ?=
 
-# the layouts of the five releases are built one after the other, then the five configurations'
+# the layouts of the six releases are built one after the other, then the six configurations'
 # sign-offs and the own checks on their layouts run in SIGNOFF_STREAMS streams side by side, each
 # sign-off on SIGNOFF_CORES cores, whichever fails
 SIGNOFF_STREAMS ?= 3
 SIGNOFF_CORES ?= 5
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_$(ECO) $(GRADE_NAME) $(LP_NAME) $(SPARE_NAME)
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_$(ECO) $(GRADE_NAME) $(LP_NAME) $(SPARE_NAME) $(ECO2_NAME)
 SIGNOFF_STATUS = build/signoff_status
 
 signoff:
-	@$(MAKE) -s gds base-views views grade-views lp-views spare-views
+	@$(MAKE) -s gds base-views views grade-views lp-views spare-views eco2-views
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@start=$$(date +%s); \
 	$(MAKE) -k -j $(SIGNOFF_STREAMS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)); \
@@ -226,13 +226,13 @@ check-tests:
 	scripts/expect_failure.sh tb/run.sh "+test=done_race +ready_pct=30"
 	grep -q "^reason: done_race: the write cannot be placed" "build/tb/logs/test=done_race,ready_pct=30.log"
 
-# CI: four streams side by side once the shared inputs (the ECO's patched copy and the base
+# CI: five streams side by side once the shared inputs (the two ECOs' patched copies and the base
 # floorplan) are built; the benches of rtl/ stay in one stream, since they share build/tb*
-CI_STREAMS = ci-bench ci-eco ci-layout ci-releases
+CI_STREAMS = ci-bench ci-eco ci-eco2 ci-layout ci-releases
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) eco-source floorplan && $(MAKE) -k -j 4 $(CI_STREAMS); status=$$?; \
+	$(MAKE) eco-source eco2-source floorplan && $(MAKE) -k -j 5 $(CI_STREAMS); status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-bench:
@@ -242,6 +242,10 @@ ci-bench:
 ci-eco:
 	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench-two-lanes eco-fault-tests
+
+ci-eco2:
+	signoff run signoff/$(ECO2_NAME).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco2-bench-two-lanes eco2-fault-tests
 
 ci-layout:
 	$(MAKE) global_place equivalence
@@ -255,6 +259,7 @@ ci-releases:
 	$(MAKE) lp-early lp-check-layout
 	signoff run signoff/$(SPARE_NAME).toml --only lock,design
 	$(MAKE) spare-early spare-check-layout
+	$(MAKE) eco2-early eco2-check-layout
 
 design-files: rtl/files.f
 	python3 -c 'import json; design = json.load(open("design.json")); \
@@ -272,6 +277,7 @@ include eco/eco1.mk
 include grade/grade_1250.mk
 include lp/lp.mk
 include spare/spare.mk
+include eco/eco2.mk
 
 # the own checks of each configuration in make signoff
 SIGNOFF_OWN_CHECKS_$(DESIGN) = own-checks
@@ -279,3 +285,4 @@ SIGNOFF_OWN_CHECKS_$(DESIGN)_$(ECO) = own-checks BUILD=$(ECO_BUILD) CHECK_SOURCE
 SIGNOFF_OWN_CHECKS_$(GRADE_NAME) = grade-own-checks
 SIGNOFF_OWN_CHECKS_$(LP_NAME) = lp-own-checks
 SIGNOFF_OWN_CHECKS_$(SPARE_NAME) = spare-own-checks
+SIGNOFF_OWN_CHECKS_$(ECO2_NAME) = eco2-own-checks

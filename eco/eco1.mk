@@ -11,13 +11,25 @@ ECO_RUN_ARGS = $(ECO_FLAG_RUN)=$(ECO_FLAG_ARGS) done_race=+flags=cut_2ns odd_hei
 
 .PHONY: eco-picture eco-crossing-test eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-check-tests eco-bench eco-bench-two-lanes eco-fault-tests
 
+# a patched copy of rtl/ and tb/ with its design.json. Arguments: the ECO's name, the copy, its
+# patches in order, and the runs' added arguments.
+define patched_copy
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r rtl tb $(2)/
+	@for patch in $(3); do patch -s -d $(2) -p1 < $$patch || { rm -rf $(2); exit 1; }; done
+	@python3 scripts/eco_design.py $(2) $(4) || { rm -rf $(2); exit 1; }
+	@echo "$(1) source: $(2), patched by $(3)"
+endef
+
+# the bench of a patched copy with the runs of its design.json. Arguments: the copy, the bench.
+define copy_bench
+	@python3 -c 'import json, sys; print("\0".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]), end="")' $(1)/design.json \
+	  | xargs -0 $(2)
+endef
+
 $(ECO_SOURCE)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f 2>/dev/null) $(wildcard tb/*.sv tb/*.f) design.json $(ECO_PATCHES) eco/eco1.mk scripts/eco_design.py
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || { rm -rf $(ECO_SOURCE); exit 1; }; done
-	@python3 scripts/eco_design.py $(ECO_SOURCE) $(ECO_RUN_ARGS) || { rm -rf $(ECO_SOURCE); exit 1; }
-	@echo "$(ECO) source: $(ECO_SOURCE), patched by $(ECO_PATCHES)"
+	$(call patched_copy,$(ECO),$(ECO_SOURCE),$(ECO_PATCHES),$(ECO_RUN_ARGS))
 
 eco-source: $(ECO_SOURCE)/rtl/files.f
 
@@ -78,8 +90,7 @@ eco-check-tests: eco-synth final
 ECO_BENCH = env BENCH_SOURCE=$(ECO_SOURCE) sh $(ECO_SOURCE)/tb/run.sh
 
 eco-bench: eco-source
-	@python3 -c 'import json, sys; print("\0".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]), end="")' $(ECO_SOURCE)/design.json \
-	  | xargs -0 $(ECO_BENCH)
+	$(call copy_bench,$(ECO_SOURCE),$(ECO_BENCH))
 
 eco-bench-two-lanes: eco-source
 	BENCH_LANES=2 $(ECO_BENCH) $(foreach run,$(TWO_LANE_RUNS),"+test=$(run) +cases=tests/cases/two_lanes +lanes=2$(if $(filter two_channels,$(run)), $(ECO_FLAG_ARGS) +flag_cuts)")

@@ -35,12 +35,13 @@ $(1)-check-layout: $(1)-place
 endef
 
 # the fixed-latency and power reports of such a release in runs/, from its last own checks.
-# Arguments: the targets' prefix, the make command of its build, its configuration's name.
+# Arguments: the targets' prefix, the make command of its build, its configuration's name, and
+# its patched copy if not ECO 1's.
 define release_reports
 .PHONY: $(1)-reports
 $(1)-reports:
 	@$(2) latency-report LATENCY_REPORT=runs/fixed_latency_$(1).rst \
 	  REPORT_COMMAND='make $(1)-own-checks; make $(1)-reports RUN_NAME="$$(RUN_NAME)" RUN_COMMIT=$$(RUN_COMMIT)'
 	@$(2) power-summary POWER_SUMMARY=runs/power_$(1).rst POWER_LIMITS=signoff/$(3).limits.toml \
-	  CHECK_SOURCE=$$(ECO_SOURCE) REPORT_COMMAND='make $(1)-own-checks; make $(1)-reports RUN_NAME="$$(RUN_NAME)" RUN_COMMIT=$$(RUN_COMMIT)'
+	  CHECK_SOURCE=$(or $(4),$$(ECO_SOURCE)) REPORT_COMMAND='make $(1)-own-checks; make $(1)-reports RUN_NAME="$$(RUN_NAME)" RUN_COMMIT=$$(RUN_COMMIT)'
 endef

@@ -17,11 +17,16 @@ spare-own-checks:
 spare-views: spare-gds eco-views
 	@$(SPARE_MAKE) spare-write-views
 
+# the views of a build with spare modules and their list. Argument: the build folder.
+define spare_views
+	$(call write_views,$(1),$(ECO_BUILD)/views/$(DESIGN).lef)
+	@LAYOUT_DEF=$(1)/layout/final.def SPARE_CELLS=$(1)/views/$(DESIGN)_spare_cells.txt \
+	  $(PNR) scripts/spare_list.tcl > $(1)/logs/spare_list.log 2>&1 || { tail -5 $(1)/logs/spare_list.log; exit 1; }
+	@grep "^spare cells listed" $(1)/logs/spare_list.log
+endef
+
 spare-write-views:
-	$(call write_views,$(SPARE_BUILD),$(ECO_BUILD)/views/$(DESIGN).lef)
-	@LAYOUT_DEF=$(SPARE_BUILD)/layout/final.def SPARE_CELLS=$(SPARE_BUILD)/views/$(DESIGN)_spare_cells.txt \
-	  $(PNR) scripts/spare_list.tcl > $(SPARE_BUILD)/logs/spare_list.log 2>&1 || { tail -5 $(SPARE_BUILD)/logs/spare_list.log; exit 1; }
-	@grep "^spare cells listed" $(SPARE_BUILD)/logs/spare_list.log
+	$(call spare_views,$(SPARE_BUILD))
 
 # the fixed-latency and power reports in runs/, from the last own checks, against release 1.3's
 # locked limits
@@ -29,8 +34,12 @@ $(eval $(call release_reports,spare,$$(SPARE_MAKE),$(LP_NAME)))
 
 # the routed layout with every spare cell drawn as a black mark, as doc/images/layout_spare.png
 # shows it
+define spare_picture
+	@PICTURE_DEF=$(1)/layout/final.def PICTURE_PNG=$(1)/layout/final_spare.png \
+	  PICTURE_MARK=$(1)/layout/spare_modules.txt klayout -zz -r flow/picture.py > $(1)/logs/picture_spare.log 2>&1 \
+	  || { tail -5 $(1)/logs/picture_spare.log; exit 1; }
+	@echo "picture: $(1)/layout/final_spare.png"
+endef
+
 spare-marked-picture: spare-gds
-	@PICTURE_DEF=$(SPARE_BUILD)/layout/final.def PICTURE_PNG=$(SPARE_BUILD)/layout/final_spare.png \
-	  PICTURE_MARK=$(SPARE_BUILD)/layout/spare_modules.txt klayout -zz -r flow/picture.py > $(SPARE_BUILD)/logs/picture_spare.log 2>&1 \
-	  || { tail -5 $(SPARE_BUILD)/logs/picture_spare.log; exit 1; }
-	@echo "picture: $(SPARE_BUILD)/layout/final_spare.png"
+	$(call spare_picture,$(SPARE_BUILD))

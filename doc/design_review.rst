@@ -60,7 +60,7 @@ S5    medium    Column -1 of strip 0 shares an output word with column 0,    Eve
                 ambiguous.                                                   as 0. At 2 lanes columns 31 and 32 are sent as 0.   bench-two-lanes``
 ====  ========  ===========================================================  ==================================================  ===============================
 
-Checked and found to close: 5,852 um2 of macros and a core of about 193 x 121 um at 53%; 198 pins on the west edge, 172 on the south and 68 on the east; 33,024 cycles a row slot and 1,100.8 cycles a smoothed pixel at 128 channels; 6,288 weight words a row slot, 19% of the weight stream's capacity. Static IR drop was not assessed in review, because the technology LEF has no layer resistances; the sign-off run measures it.
+Checked and found to close: 5,852 um2 of macros and a core of about 193 x 121 um at 53%; 198 pins on the west edge, 172 on the south and 68 on the east; 33,024 cycles a row slot and 1,100.8 cycles a smoothed pixel at 128 channels, which the RTL holds below 128 channels (it takes 33,029 and 1,101 at 128, ``doc/plan.rst``); 6,288 weight words a row slot, 19% of the weight stream's capacity. Static IR drop was not assessed in review, because the technology LEF has no layer resistances; the sign-off run measures it.
 
 Review of ECO 1
 ---------------

@@ -146,9 +146,9 @@ The block met setup at SS by +42.3 ps and hold by +25.8 ps at SS and +9.6 ps at 
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and may be asserted and released independently and in either order. Each is released into its own clock through a two-stage synchronizer. While a synchronized reset is asserted, its ports take nothing: every TREADY and ``out_tvalid`` is 0 under ``rst_n``, and no request is taken and ``cfg_ack`` is 0 under ``cfg_rst_n``. The full rules are in ``doc/interface.rst``.
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and may be asserted and released independently and in either order. Each is released into its own clock through a two-stage synchronizer. While a synchronized reset is asserted, its ports take nothing: every TREADY and ``out_tvalid`` is 0 under ``rst_n``, and no request is taken and ``cfg_ack`` is 0 under ``cfg_rst_n``. The synchronized reset is asserted at the fall of the pin, and these outputs are gated with it, so they fall with the pin. The full rules are in ``doc/interface.rst``.
 
-After ``cfg_rst_n`` is released, a register request presented in the first cycle is taken at the next edge. After ``rst_n`` is released, each stream port takes its first transfer in the first cycle, with its TREADY at 1 when a level is running. A START written while ``rst_n`` is asserted is ignored, so after power-up both resets are released before the first START. A reset of ``clk`` alone abandons the level in flight, and every stream must start again at the beginning of a level. A reset of ``cfg_clk`` alone returns the registers to their reset values and lets a running level finish.
+After ``cfg_rst_n`` rises, the register port takes its first request at the fourth edge of ``cfg_clk``. After ``rst_n`` is released no level is running, and the stream ports take nothing until a START has launched one. A START written while ``rst_n`` is asserted, or in the first two ``cfg_clk`` cycles after its rise, is ignored, so after power-up the first START is written at least three ``cfg_clk`` cycles after both resets are released. A reset of ``clk`` alone abandons the level in flight, and every stream must start again at the beginning of a level. A reset of ``cfg_clk`` alone returns the registers to their reset values and lets a running level finish.
 
 Test
 ----

@@ -42,7 +42,9 @@ port                    dir    width   clock         function
 ``scan_out``            out    12                    scan chain outputs
 ======================  =====  ======  ============  ==========================================
 
-Between levels each input stream may take up to three words of the next level, which wait in its input buffer for the next start; a reset of ``clk`` discards them. Every stream follows AXI4-Stream: a word is transferred at a rising edge of ``clk`` at which both TVALID and TREADY are 1. The engine never makes its TREADY depend on TVALID in the same cycle, and once it raises ``out_tvalid`` it holds the word until it is taken. The receiver of the output stream may hold ``out_tready`` low for any time.
+Every stream follows AXI4-Stream: a word is transferred at a rising edge of ``clk`` at which both TVALID and TREADY are 1. The engine never makes its TREADY depend on TVALID in the same cycle, and once it raises ``out_tvalid`` it holds the word until it is taken. The receiver of the output stream may hold ``out_tready`` low for any time.
+
+While a level runs, each input stream may take up to three words beyond the level's own, which wait in its input buffer for the next level that reads the stream. While no level runs, every TREADY is 0. A reset of ``clk`` discards the waiting words.
 
 Levels
 ------
@@ -105,9 +107,9 @@ A row slot whose arrays are both idle carries no words and has no ``wgt_tlast``.
 word        content, for lane ``l`` (output channel ``o = LANES*g + l``)
 ==========  ========================================================================================
 BIAS        32-bit bias in bits ``32h+31:32h`` of bias word ``l / 2``, ``h = l mod 2``; ``LANES/2`` words
-SCALE       unsigned 16-bit scale in bits ``16l+15:16l``
-CSCALE      unsigned 16-bit coarse scale in bits ``16l+15:16l``
-SHIFT       shift ``s`` in bits ``8l+4:8l``; bits ``8l+7:8l+5`` are ignored
+SCALE       unsigned 16-bit scale in bits ``16l+15:16l``; at 2 lanes bits 63:32 are ignored
+CSCALE      unsigned 16-bit coarse scale in bits ``16l+15:16l``; at 2 lanes bits 63:32 are ignored
+SHIFT       shift ``s`` in bits ``8l+4:8l``; bits ``8l+7:8l+5`` and bits ``63:8*LANES`` are ignored
 lateral     ``w_lat[o][2k+i]`` in byte ``2l + i``, ``i`` = 0, 1; unused bytes ignored
 smoothing   ``ceil(9 * LANES / 8)`` words; tap byte ``t = 9l + 3*(dy+1) + (dx+1)`` holds ``w_sm[o][c][dy+1][dx+1]`` in byte ``t mod 8`` of word ``t / 8``; unused bytes ignored
 ==========  ========================================================================================
@@ -128,7 +130,7 @@ Merged rows leave in the order of their row slots, and smoothed rows in the same
 Register port
 -------------
 
-A request is taken at the first rising edge of ``cfg_clk`` at which ``cfg_req`` is 1 and ``cfg_ack`` is 0. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are sampled at that edge. ``cfg_ack`` is then 1 for exactly one cycle, and ``cfg_rdata`` holds the read data during that cycle (0 after a write). A master that keeps ``cfg_req`` at 1 through the acknowledge cycle makes a new request, taken at the next edge. Addresses that are not listed read as 0 and ignore writes.
+A request is taken at the first rising edge of ``cfg_clk`` at which ``cfg_req`` is 1 and ``cfg_ack`` is 0. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are sampled at that edge. ``cfg_ack`` is then 1 for exactly one cycle, and ``cfg_rdata`` holds the read data during that cycle (0 after a write). A master that keeps ``cfg_req`` at 1 through the acknowledge cycle makes a new request, taken at the next edge. Addresses that are not listed read as 0 and ignore writes, and so do the bits of a listed register outside its fields.
 
 ==========  ==========  ======  ==============================================================================================================================
 address     name        reset   fields
@@ -143,18 +145,18 @@ address     name        reset   fields
 0x1C        INFO        LANES   R: bits 3:0 LANES
 ==========  ==========  ======  ==============================================================================================================================
 
-Writing 1 to START while BUSY is 0 launches a level with the values of CHANNELS, HEIGHT, WIDTH, STRIPS and COARSE at that write; BUSY reads 1 from the acknowledge on. A START while BUSY is 1 is ignored. Parameter writes are always taken and take effect at the next start. BUSY falls once the last output word of the level has been taken, and DONE is set at the same time and stays set until it is cleared or ``cfg_rst_n`` is asserted. A write of 1 to STATUS bit 1 that meets the setting of DONE in the same cycle leaves DONE set. FEAT_ERR, SKIP_ERR and WGT_ERR are set when a TLAST does not fall on the last word of a row or row slot, or falls inside one, and are cleared by the next start. MERGE_SAT and SMOOTH_SAT give the outcome of the last level that set DONE. MERGE_SAT is 1 when ``sat8`` clamped a merged value at a position inside the image, that is when ``(x * m + r) >>> s`` lay outside -128 to 127, and SMOOTH_SAT is 1 when it clamped a smoothed value inside the image. Positions outside the image never set a flag, whatever their requantizer computed: columns below 0 or not below ``WIDTH`` (global column -1 of strip 0 among them), the columns of surplus strips, and at 2 lanes the unused columns 31 and 32 of a smoothed row. Both flags are loaded in the ``cfg_clk`` cycle that sets DONE and hold their values until a later level sets DONE or ``cfg_rst_n`` is asserted, which returns them to 0. They are not cleared by a START or by a write to STATUS, and writes to bits 5 and 6 are ignored. Release 1.0 reads both bits as 0.
+Writing 1 to START while BUSY is 0 launches a level with the values of CHANNELS, HEIGHT, WIDTH, STRIPS and COARSE at that write; BUSY reads 1 from the acknowledge on. A START while BUSY is 1 is ignored. Parameter writes are always taken and take effect at the next start. BUSY falls and DONE is set at one ``cfg_clk`` edge once the last output word of the level has been taken and the last row slot has run through its idle step slots. That edge comes at most 152 ``clk`` cycles (150 at 2 lanes, both measured on the workload case) plus 4 ``cfg_clk`` cycles after the last output word is taken. DONE stays set until it is cleared or ``cfg_rst_n`` is asserted. A write of 1 to STATUS bit 1 that meets the setting of DONE in the same cycle leaves DONE set. FEAT_ERR, SKIP_ERR and WGT_ERR are set when a TLAST does not fall on the last word of a row or row slot, or falls inside one. The streams are taken by position, so a misplaced TLAST sets its stream's flag and changes no data. A flag belongs to the level whose word it is, also for a word taken before that level's START, and is set by the time that level sets DONE. The next START clears the three flags, and a STATUS read taken at the fourth ``cfg_clk`` edge after the START, or later, no longer shows those of the previous level. MERGE_SAT and SMOOTH_SAT give the outcome of the last level that set DONE. MERGE_SAT is 1 when ``sat8`` clamped a merged value at a position inside the image, that is when ``(x * m + r) >>> s`` lay outside -128 to 127, and SMOOTH_SAT is 1 when it clamped a smoothed value inside the image. Positions outside the image never set a flag, whatever their requantizer computed: columns below 0 or not below ``WIDTH`` (global column -1 of strip 0 among them), the columns of surplus strips, and at 2 lanes the unused columns 31 and 32 of a smoothed row. Both flags are loaded in the ``cfg_clk`` cycle that sets DONE and hold their values until a later level sets DONE or ``cfg_rst_n`` is asserted, which returns them to 0. They are not cleared by a START or by a write to STATUS, and writes to bits 5 and 6 are ignored. Release 1.0 reads both bits as 0.
 
 Values outside the listed ranges (CHANNELS odd, 0 or above 128, HEIGHT or WIDTH of 0, STRIPS of 0) are not supported, and the engine's behaviour with them is not defined. Any STRIPS from 1 to 255 is legal, including values that do not match WIDTH.
 
 Resets
 ------
 
-Both resets are asynchronous, active low, and released into their own clock through a two-stage synchronizer. While the synchronized ``rst_n`` is asserted, every TREADY and ``out_tvalid`` is 0 and the engine takes no word; while the synchronized ``cfg_rst_n`` is asserted, no request is taken and ``cfg_ack`` is 0. A port takes its first transfer in the first cycle after its reset is released: ``feat_tready``, ``skip_tready`` and ``wgt_tready`` are 1 in that cycle when a level is running, and a register request presented then is taken at the next edge.
+Both resets are asynchronous, active low, and released into their own clock through a two-stage synchronizer. The synchronized reset is asserted at the fall of its pin and released at the second edge of its clock after the rise. Where the rise falls close to an edge, that release and every count below that starts at the rise can come one edge later. While the synchronized ``rst_n`` is asserted, every TREADY and ``out_tvalid`` is 0 and the engine takes no word. While the synchronized ``cfg_rst_n`` is asserted, no request is taken and ``cfg_ack`` is 0. These outputs are gated with the synchronized reset, so they are 0 from the fall of the pin. After the release of ``rst_n`` no level is running, and the stream ports take nothing until a START has launched one. After the rise of ``cfg_rst_n`` the first request is taken at the fourth edge of ``cfg_clk``, and a request presented earlier waits until then.
 
-A reset of ``clk`` alone abandons the level in flight. The words already taken from every stream and the words not yet taken by the output are discarded, and the streams must start again at the beginning of a level. The register side sees BUSY fall within 6 ``cfg_clk`` cycles of the release of ``rst_n``, DONE is not set, and the parameter registers keep their values. A START written while ``rst_n`` is asserted is ignored.
+A reset of ``clk`` alone abandons the level in flight. The words already taken from every stream and the words not yet taken by the output are discarded, and the streams must start again at the beginning of a level. The register side sees BUSY fall within 6 ``cfg_clk`` cycles of the release of ``rst_n``, FEAT_ERR, SKIP_ERR and WGT_ERR are cleared, and the parameter registers keep their values. DONE is never set while the synchronized ``rst_n`` is asserted, so the abandoned level does not set it. A START written while ``rst_n`` is asserted, or in the first two ``cfg_clk`` cycles after its rise, is ignored and BUSY stays 0. A START that the engine has not yet taken when ``rst_n`` is asserted is dropped with the level.
 
-A reset of ``cfg_clk`` alone returns the registers to their reset values. A level already launched runs on to its end and its streams are not disturbed; BUSY reads 1 until it ends, and DONE is then set. A START that was written but not yet taken by the engine when ``cfg_rst_n`` is asserted is cancelled; whether a START written within 4 ``clk`` cycles of the reset was taken is shown by BUSY.
+A reset of ``cfg_clk`` alone returns the registers to their reset values. BUSY of a launched level and the three error flags come from the ``clk`` side and are not cleared by it. A level already launched runs on to its end and its streams are not disturbed. BUSY reads 1 until the level ends, and DONE is then set, unless the level ends while the register side is in reset, from the fall of ``cfg_rst_n`` to the second ``cfg_clk`` edge after its rise. Such a level does not set DONE, its saturation flags are lost, and BUSY reads 0 after the release. A START that was written but not yet taken by the engine when ``cfg_rst_n`` is asserted is cancelled, and whether a START written within 4 ``clk`` cycles of the reset was taken is shown by BUSY.
 
 Where requests meet
 -------------------
@@ -167,10 +169,11 @@ parameter write while a level runs             stored; the running level keeps t
 write to STATUS bit 1 as DONE is set           DONE stays set
 STATUS read in the cycle that sets DONE        the read returns the values from before that edge: BUSY 1, DONE, MERGE_SAT and SMOOTH_SAT as the last level left them
 START while DONE is set                        the level runs; DONE and both flags keep the previous level's values until this level sets DONE
-START while ``rst_n`` is asserted              ignored; DONE and both flags are unchanged
+START while ``rst_n`` is asserted              ignored, and so is a START in the first two ``cfg_clk`` cycles after the rise (BUSY stays 0); DONE and both flags are unchanged
 ``rst_n`` alone in mid-level                   the level is abandoned and does not set DONE, so DONE and both flags are unchanged
-``rst_n`` alone across the end of a level      asserted in the last ``cfg_clk`` cycle before the edge that sets DONE, or later, DONE is set with this level's flags; asserted earlier, DONE and both flags are unchanged
-``cfg_rst_n`` alone in mid-level               the flags read 0 until the level ends, and DONE is then set with the whole level's flags
+``rst_n`` alone across the end of a level      asserted more than one ``clk`` period (the bound of the paths from the pin) before the edge that would set DONE, DONE and both flags are unchanged; asserted after that edge, DONE is set with this level's flags; in between, either can occur
+``cfg_rst_n`` alone in mid-level               the flags read 0 until the level ends, and DONE is then set with the whole level's flags, unless the register side is still in reset (next row)
+``cfg_rst_n`` held across the end of a level   where the edge that would set DONE comes between the fall of ``cfg_rst_n`` and the second ``cfg_clk`` edge after its rise, DONE is not set, the level's flags are lost, and BUSY, DONE and both flags read 0 after the release
 skip rows far ahead of the merge               a coarse row is held until its buffer half is free
 feature row ahead of the lateral pass          held until the lateral pass of the row before has ended
 output receiver stalls                         issue stops at a step slot boundary; no word is lost or reordered

@@ -68,7 +68,7 @@ step slot ``j`` of a row slot   lateral array and merge             smoothing ar
 
 Lateral steps at ``k >= CHANNELS/2`` are idle, so groups, drains and banks keep the timing that they have at 128 channels. The last lateral group of a row drains in step slot 0 of the next row slot, which is also a slot of the same level (a tail slot after the last row). Merged row ``i`` is therefore complete about 45 cycles into slot ``i+1``, and the smoothing pass of slot ``i+1``, which reads the rows of slots ``i-2``, ``i-1`` and ``i``, starts at step slot 2, a fixed count later.
 
-At 128 channels a row slot is ``1032 * 32 = 33,024`` cycles for 30 new smoothed pixels, 1,100.8 cycles a pixel at 4 lanes, against the specification's 1,120. The lateral input buffer is single-port and read in every active step, so the next feature row is loaded after the last active lateral step of a row: 256 words in the 256 cycles of the eight gap step slots at 128 channels.
+At 4 lanes a row slot is ``1032 * 32 = 33,024`` cycles for 30 new smoothed pixels. The lateral input buffer is single-port and read in every active step, so the next feature row is loaded after the last active lateral step of a row. At 128 channels its 256 words are whole 5 cycles after the eight gap step slots end, so step slot 0 of every row slot with a lateral pass, but the first of a level, is issued 5 cycles late. The row period is then 33,029 cycles (65,797 at 2 lanes), 1,101 cycles a pixel at 4 lanes against the specification's 1,120. At 126 channels and below the last lateral step comes at least a step slot earlier, and the period is exactly 33,024 cycles (65,792 at 2 lanes). These periods were measured on the workload case at both lane counts and at 128 and 126 channels, and the workload run of the testbench gives 1,101 cycles a smoothed pixel.
 
 Banks
 ~~~~~
@@ -107,7 +107,7 @@ merge          lateral partial-sum read address     merged-bank write           
 
 The RTL takes 6 cycles on the smoothing path: bank access and window load, tap select and products, adder tree (with the partial-sum read issued), accumulate, and the register-file write at the sixth edge. The partial-sum write address is the read address register delayed by exactly five registers, so the write of pixel ``p`` always follows its window read by the same count. The merge path takes 8 cycles for the last pixel of a bank word and 9 for the first: partial-sum and skip access, capture, coarse term (coarse byte times its scale, shifted), lateral plus coarse sum, two byte-wise halves of the 48-bit product, rounding add, and shift, saturation and packing into the bank word, which is written at the next edge. The last merged word of a row leaves the merge's write register 23 cycles before the start pulse of the smoothing pass that reads it. Every stage of both paths except the SRAM access uses at least 60% of the period after routing (533 ps at SS), and no register on them drives more than 24 loads after placement. A stage's use is its longest register-to-register path at SS over all registers of the stage, the delayed addresses and valids among them. Stages are counted from the read address register by register depth. A stage that ends at an SRAM's pins, or whose registers capture an SRAM's read data, holds the SRAM's setup or clock-to-output and counts as the SRAM access; it is reported and not judged. The stage that loads the read address register lies before the path and is reported only. The window bytes and the pipeline valid reach all 36 multipliers and thousands of flops, so they are copied in the RTL, one copy for each lane, in a stage that also does logic; the copies are scan flops and are kept through synthesis so that equivalence proves them. There is no global pipeline enable: each stage's registers take that stage's own valid.
 
-The RTL carries assertions for both bounds and for the fixed count from the last merged word of a row to the start of the smoothing pass that reads it. The stage-by-stage use at SS is reported after routing by ``scripts/`` (see ``runs/``).
+The RTL carries assertions for both bounds and for the fixed count from the last merged word of a row to the start of the smoothing pass that reads it. They look back over the cycles of their path, and each is checked only where no reset falls within those cycles, because a reset cancels the operation in flight. The stage-by-stage use at SS is reported after routing by ``scripts/`` (see ``runs/``).
 
 Clocks, resets and modes
 ------------------------
@@ -121,7 +121,7 @@ clock           source       period              use
 
 The clocks are asynchronous. ``rst_n`` and ``cfg_rst_n`` are asynchronous active-low resets. Each is released through a two-stage ``reset_sync`` in its own domain and, for the handshakes, through another in the other domain, so that a reset of either domain clears both ends of every handshake. Datapath registers have no reset; control registers take the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The reset synchronizers have an asynchronous reset, so they stay out of the scan chains and are bypassed when ``test_mode`` is 1. The two flops of each ``sync_2ff`` are scan flops, and each chain holds them next to each other, first stage then second.
 
-A start crosses from ``cfg_clk`` to ``clk`` as a four-phase handshake on one synchronized request, with the run parameters held stable in launch registers from the START write until the engine has copied them. The engine returns one busy level through a synchronizer; STATUS.BUSY is the OR of the pending request and that level, so it has no gap between the two. The error flags cross as single sticky bits.
+A start crosses from ``cfg_clk`` to ``clk`` as a four-phase handshake on one synchronized request, with the run parameters held stable in launch registers from the START write until the engine has copied them. The engine returns one busy level through a synchronizer. STATUS.BUSY is the OR of the pending request, the synchronizer's output and its registered copy, so it has no gap between them. DONE is set when the copy is 1 and the output 0, but never while the synchronized ``rst_n`` is asserted in ``cfg_clk``, because the synchronizer and the copy can take that reset at different edges. After ``cfg_rst_n`` the register port takes no request until one ``cfg_clk`` edge after the synchronized reset is released, so that BUSY already shows a START that the engine took around the reset, even where the busy synchronizer resolves an edge late. The error flags cross as single sticky bits.
 
 Saturation flags
 ~~~~~~~~~~~~~~~~
@@ -164,10 +164,13 @@ interface                      edge      pins           budget (``func``)
 ``out_``                       east      68             400 ps in, 445 ps out
 ``wgt_``                       south     67             490 ps in, 445 ps out
 ``cfg_``                       south     75             1.6 ns each way on ``cfg_clk``
-clocks, resets, test           south     30             stream budgets; 4.0 ns in ``shift``
+clocks, test                   south     28             stream budgets; 4.0 ns in ``shift``
+``rst_n``, ``cfg_rst_n``       south     2              paths within one ``clk`` period, ``cfg_rst_n`` into ``cfg_clk`` within 4.0 ns; 4.0 ns in ``shift``
 =============================  ========  =============  ===================================
 
-Every stream input is captured in a flop with no logic ahead of it, and every output leaves a flop, because 400 to 490 ps of input delay leaves about 460 ps for a path that must also carry the clock latency and setup. The exception is ``out_tready``: a receiver can take a word in any cycle, so ``out_tready`` drives the load select of the output register through one or two gates, timed from its 400 ps arrival. Input ports are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
+The reset bounds are those of release 1.5 (``constraints/func_eco2.sdc``). Releases 1.0 to 1.4 bound every path from ``cfg_rst_n`` at 4.0 ns (``constraints/func.sdc`` and the grade's ``constraints/func_1250.sdc``).
+
+Every stream input is captured in a flop with no logic ahead of it, and every output leaves a flop, because 400 to 490 ps of input delay leaves about 460 ps for a path that must also carry the clock latency and setup. The exceptions are ``out_tready`` and the handshake outputs under reset. A receiver can take a word in any cycle, so ``out_tready`` drives the load select of the output register through one or two gates, timed from its 400 ps arrival. ``feat_tready``, ``skip_tready``, ``wgt_tready`` and ``out_tvalid`` are the AND of their flop and the inverted synchronized ``rst_n``, and ``cfg_ack`` the AND of its flop and the inverted synchronized ``cfg_rst_n``, so that they are 0 from the assertion of the synchronized reset, which asserts at the fall of the pin. Each gate lies on its port's output path, which keeps its budget (445 ps, and 1.6 ns for ``cfg_ack``). Input ports are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
 
 Floorplan
 ---------

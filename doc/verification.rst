@@ -53,7 +53,7 @@ The elaboration check ``make lanes-check`` shows that ``LANES`` = 3 stops elabor
 Run lengths
 ~~~~~~~~~~~
 
-A row slot takes 33,024 ``clk`` cycles at any channel count, so a level of ``STRIPS * HEIGHT`` rows takes that many slots and two more, and the row slots set the length of a run. The sign-off simulates every run on both netlists from four starts, and the final netlist runs about 115 times slower than the RTL. A run is therefore held to about 270 us of simulated time (300,000 cycles) and the bench to about 2.5 ms. In release 1.0.1 the runs below were cut to the rows that their findings need. The cases were written again by ``python3 tests/cases/gen_cases.py`` and ``python3 tests/cases/gen_cases.py --lanes 2``.
+A row slot takes 33,024 ``clk`` cycles below 128 channels and 33,029 at 128 (``doc/plan.rst``), so a level of ``STRIPS * HEIGHT`` rows takes that many slots and two more, and the row slots set the length of a run. The sign-off simulates every run on both netlists from four starts, and the final netlist runs about 115 times slower than the RTL. A run is therefore held to about 270 us of simulated time (300,000 cycles) and the bench to about 2.5 ms. In release 1.0.1 the runs below were cut to the rows that their findings need. The cases were written again by ``python3 tests/cases/gen_cases.py`` and ``python3 tests/cases/gen_cases.py --lanes 2``.
 
 ================  ========================  ========================  ================================================
 run               release 1.0               release 1.0.1             what it still exercises

@@ -18,7 +18,7 @@ passed, so the verdict depended on the machine and its load.
 Cause
 -----
 
-A row slot takes 33,024 ``clk`` cycles at any channel count, so a run lasts as many row slots
+A row slot takes 33,024 ``clk`` cycles below 128 channels and 33,029 at 128, so a run lasts as many row slots
 as its levels have. The long runs carried more rows and levels than their cases need:
 ``bank_rotation`` ran a height of 17 over two strips, ``done_race`` seven levels and
 ``resets`` four whole levels besides the abandoned one, and ``pyramid`` and ``odd_height``

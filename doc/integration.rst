@@ -242,6 +242,39 @@ The figures are those of release 1.4's models, for a transition of 20 ps at the 
 
 Release 1.4 met setup at SS by +25.6 ps and hold at FF by +9.5 ps, with a port-register skew of 17.1 ps at SS against 44.5 ps, and its static IR drop is 1.98% on VDD and 1.88% on VSS, as release 1.3's (sign-off of the record run, ``runs/release-1.4.rst``). Its standard cells draw 15.645 mW over the sign-off's full-load window against release 1.3's 15.539 mW, and by the project's power check 15.961 mW at full load and 1.166 mW idle against 15.853 and 1.125 mW; the current per copy at full load is 77.1 mA at 0.7 V against 76.9 mA. The NPU may keep its grid as sized for release 1.1.
 
+Engine repair (release 1.5)
+---------------------------
+
+Release 1.5 is release 1.1's function with ECO 2, which mends six faults at the ports and in the constraints (``runs/eco2.rst``), built again with release 1.4's settings and spare modules. It drops into the same slot: the cell name, the outline, the pins (names, directions, layers, shapes and positions), the supply straps and the macro set are release 1.1's, and its LEF is release 1.1's file byte for byte (*views check*: "size and 440 pins equal"). Releases 1.0 to 1.4 keep the six faults.
+
+For the NPU the repair changes the following. The resets and the register port behave as ``doc/interface.rst`` now states.
+
+- The four stream handshake outputs and ``cfg_ack`` are the AND of their flop and the inverted synchronized reset of their domain, which asserts at the fall of the pin. Their models therefore carry a combinational arc from the reset pin besides the clock-to-output arc, and a parent that times the reset's assertion sees the path from the pin to these outputs.
+- After ``cfg_rst_n`` rises, the register port takes its first request at the fourth ``cfg_clk`` edge, one edge later than releases 1.0 to 1.4.
+- ``rst_n`` asserted more than one ``clk`` period before the edge that would set DONE leaves DONE and both flags unchanged, where releases 1.1 to 1.4 set DONE when ``rst_n`` came in the last ``cfg_clk`` cycle before that edge.
+- Its functional constraints are ``constraints/func_eco2.sdc``: the paths from ``cfg_rst_n`` into ``clk`` are bounded by the ``clk`` period, and every other line is release 1.1's. The views carry that file as ``fpn_merge_func.sdc``.
+
+==================  ==============
+port                gated by
+==================  ==============
+``feat_tready``     ``rst_n``
+``skip_tready``     ``rst_n``
+``wgt_tready``      ``rst_n``
+``out_tvalid``      ``rst_n``
+``cfg_ack``         ``cfg_rst_n``
+==================  ==============
+
+``make eco2-views`` writes the hand-off set into ``build/fpn_merge_eco2/views/``, with release 1.4's files and the list of spare cells. The views check holds each output above to its clock's arc and the arc from its reset. The timing models, netlist, SPEF, chain file and GDS are new, and test patterns must be made from release 1.5's own chain file (12 chains of 987 flops). The NPU takes its Liberty at SS and FF in place of release 1.4's and balances its tree against these insertion delays:
+
+===========  ====================  ====================  ====================  ====================
+clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
+===========  ====================  ====================  ====================  ====================
+``clk``      151.5 to 308.4 ps     98.5 to 184.3 ps      407.0 to 510.8 ps     230.3 to 296.5 ps
+``cfg_clk``  95.0 to 105.6 ps      58.8 to 65.8 ps       244.7 to 280.1 ps     131.9 to 147.6 ps
+===========  ====================  ====================  ====================  ====================
+
+The figures are those of release 1.5's models, for a transition of 20 ps at the clock pin and 10 fF on the outputs (*views check* of the working build, run 37).
+
 Estimates
 ---------
 

@@ -324,6 +324,51 @@ Spare-cell base
 
 Release 1.4 runs the locked bench and the ECO's bench patch as release 1.3 does; its sign-off runs them on the RTL and on both netlists of its own layout, whose 855 spare cells have their inputs on their modules' tie cells and their outputs open, and proves the netlists equal to the RTL. ``make spare-own-checks`` runs the own checks above with release 1.3's power bounds, and ``spare-check`` (``scripts/spare_check.tcl``) on the routed layout against the spare stage's listing: every spare cell in its listed place, fixed, every spare input on its own module's tie cells but the clock pins, the gate's clock from the design's tree and the flops' from their module's gate, no load on a spare output but the gate's flops, no spare flop in the chain file, and every standard cell within 20 um (x plus y) of a module's centre. It also counts the modules within 30 um of each cell. ``own-check-tests`` gives it a layout of two modules with an untied input, a loaded output, a spare flop in a chain, a moved cell and a cell beyond the reach (``tests/cases/spare_bad/make_case.py``), and requires all five faults.
 
+Engine repair (ECO 2)
+---------------------
+
+The bench of release 1.5 is release 1.1's with ``eco/eco2_tb.patch``, which ``make eco2-source`` applies to the copy in ``build/eco2/source`` after both RTL patches. Four runs carry the checks of the repair as plusargs, and the first register request after ``cfg_rst_n`` is expected at the fourth ``cfg_clk`` edge after the release (the second in test mode). The cuts 2 ns before the edge that would set DONE, in ``done_race`` and in the 2-lane ``+flag_cuts``, expect DONE to stay clear.
+
+=====================================  ==========================================================================
+run and plusarg                        check
+=====================================  ==========================================================================
+``backpressure +column_bound``         levels at WIDTH 4095 and 4094, STRIPS 2 (``tests/cases/column_bound``),
+                                       every word and STATUS against the model
+``skip_ahead +reset_ports``            ``rst_n`` falls between two edges while a transfer is pending, and
+                                       ``cfg_rst_n`` in an acknowledge cycle: at the first edge after the fall
+                                       every TREADY, ``out_tvalid`` and ``cfg_ack`` is 0 and no handshake
+                                       completes
+``framing +short_resets``              ``rst_n`` pulses of 1, 2 and 3 ``clk`` cycles in an active smoothing step
+                                       slot and in the drain of merge group 1; the design's assertions hold and
+                                       the following levels are right
+``pyramid +cfg_reset_start``           ``cfg_rst_n`` for 1.0 ns, from 1.5 to 3.95 ns after the edge that takes a
+                                       START, with a STATUS read presented at its release: the first read
+                                       acknowledged shows BUSY 1 whenever the engine took the START
+``framing +surplus_strips``            STRIPS 138 at WIDTH 8 (``tests/cases/surplus_strips``), outside the
+                                       twelve runs (``make eco2-bench-surplus``)
+=====================================  ==========================================================================
+
+``make eco2-bench-two-lanes`` adds ``+reset_ports``, ``+short_resets``, ``+cfg_reset_start`` and ``+column_bound`` to the three 2-lane runs. The bench cannot reach inside the engine, so ``tests/cfg_regs/cfg_regs_tb.sv`` tests the register block alone with its four reset synchronizers (``make eco2-cfg-regs-test``). It forces ``busy_last`` to take the synchronized ``rst_n`` one edge after every other flop, raises ``running`` 0.1 ns after a ``cfg_clk`` edge so that the busy synchronizer sees it an edge late, and shows a normal end of a level setting DONE.
+
+``make eco2-fault-tests`` puts each mended fault back into the copy (``tests/faults/eco2_*.patch``), and each entry of ``signoff/fpn_merge_eco2.toml`` does the same in the sign-off's fault check.
+
+=====================================  ==========================================================================
+patch                                  first failure
+=====================================  ==========================================================================
+``eco2_1_column_bound.patch``          ``backpressure``: "merged word 1 (column_bound level 0 row 0 word 1)
+                                       ... got 00000000000000000"; the surplus-strip run fails at row 137
+``eco2_2_ports_in_reset.patch``        ``skip_ahead``: "reset ports: first clk edge after rst_n fell ... tready
+                                       feat 1 skip 1 wgt 1"
+``eco2_3_assertion_window.patch``      ``framing``: the simulator stops on ``u_merge.read_within_bound``, before
+                                       the bench prints a reason
+``eco2_4_done_under_reset.patch``      ``done_race``: "STATUS 00000002 two edges later, 00000000 expected", and
+                                       the register block's test: "STATUS 00000022 after the release"
+``eco2_5_busy_after_cfg_reset.patch``  every run at power-on: "cfg_ack is 1 in edge 4 after the release of
+                                       cfg_rst_n", and the register block's test: "late busy"
+=====================================  ==========================================================================
+
+In the working build of release 1.5 the twelve runs took 18.6 s together in ``make eco2-bench`` beside a sign-off, the 2-lane runs 3.5 to 5.1 s each, the surplus-strip run 20.4 s and the register block's test under a second.
+
 Known weaknesses
 ----------------
 
@@ -331,6 +376,10 @@ Known weaknesses
 - No run switches a spare cell: the bench and the power check see them tied, and a later metal fix that uses them is not simulated here.
 - The spare check measures the reach from each cell's centre to a module's centre. The capacity of three modules within 30 um holds for most cells but not for those along the core's edges and beside the macro row, which have one or two (``runs/spare_base.rst``); the check reports this and does not fail on it.
 
+- Release 1.5's BUSY after a short ``cfg_rst_n`` with the busy synchronizer an edge late is reached only in the register block's test: in the whole engine at 889 ps ``running`` rises at least 0.4 ns before the next ``cfg_clk`` edge, and no placement of the reset moves it closer.
+- The plant of the assertion window stops the run on the design's own assertion, so it prints no reason line, and the plant of the BUSY mend fails every run first on the edge of the first register request rather than in ``+cfg_reset_start``.
+- The surplus-strip run and the register block's test run on the RTL alone, outside the sign-off's bench and its gate-level runs. WIDTH 100 with STRIPS 150, STRIPS 255 and HEIGHT 4095 are not simulated.
+- Release 1.5 sets DONE or not when ``rst_n`` falls within one ``clk`` period before the edge that would set it. The runs cut 2 and 6 ns before that edge alone.
 - The 2-lane runs are not part of the sign-off's bench, coverage or mutants, which build the RTL as it is, at 4 lanes.
 - The cuts place ``rst_n`` against the edge that sets DONE at one phase of ``clk`` to ``cfg_clk``, as ``done_race`` does, and half a cycle from the nearest ``cfg_clk`` edge. No run asserts it close to the edge that opens the last cycle before the setting edge.
 - Mutant 5 (``merge_unit`` skip read at every pixel) is seen at the pins, because skip words after a freed half are taken a cycle later, but the interface fixes no time for taking them, so no run checks that cycle.

@@ -44,8 +44,49 @@ diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 diff -ru a/rtl/fpn_merge.sv b/rtl/fpn_merge.sv
 --- a/rtl/fpn_merge.sv
 +++ b/rtl/fpn_merge.sv
-@@ -75,6 +75,21 @@
-     .rst_out  (cfg_rst_in_core)
+@@ -44,6 +44,8 @@
+   // resets, each released in both domains
+   logic core_rst;
+   logic cfg_rst;
++  logic core_rst_sync;
++  logic cfg_rst_sync;
+   logic core_rst_in_cfg;
+   logic cfg_rst_in_core;
+ 
+@@ -51,30 +53,50 @@
+     .clk      (clk),
+     .rst_n_in (rst_n),
+     .test_mode(test_mode),
+-    .rst_out  (core_rst)
++    .rst_out  (core_rst),
++    .rst_sync_out(core_rst_sync)
+   );
+ 
+   reset_sync u_rst_cfg (
+     .clk      (cfg_clk),
+     .rst_n_in (cfg_rst_n),
+     .test_mode(test_mode),
+-    .rst_out  (cfg_rst)
++    .rst_out  (cfg_rst),
++    .rst_sync_out(cfg_rst_sync)
+   );
+ 
+   reset_sync u_rst_core_in_cfg (
+     .clk      (cfg_clk),
+     .rst_n_in (rst_n),
+     .test_mode(test_mode),
+-    .rst_out  (core_rst_in_cfg)
++    .rst_out  (core_rst_in_cfg),
++    .rst_sync_out()
+   );
+ 
+   reset_sync u_rst_cfg_in_core (
+     .clk      (clk),
+     .rst_n_in (cfg_rst_n),
+     .test_mode(test_mode),
+-    .rst_out  (cfg_rst_in_core)
++    .rst_out  (cfg_rst_in_core),
++    .rst_sync_out()
    );
  
 +  // port flops
@@ -56,17 +97,18 @@ diff -ru a/rtl/fpn_merge.sv b/rtl/fpn_merge.sv
 +  logic cfg_ack_reg;
 +
 +  // the port flops take a reset only at the next edge, so the ports are gated by the synchronized
-+  // resets, which assert at the fall of the pin
-+  assign feat_tready = feat_tready_reg && !core_rst;
-+  assign skip_tready = skip_tready_reg && !core_rst;
-+  assign wgt_tready = wgt_tready_reg && !core_rst;
-+  assign out_tvalid = out_tvalid_reg && !core_rst;
-+  assign cfg_ack = cfg_ack_reg && !cfg_rst;
++  // resets, which assert at the fall of the pin. The gates take the synchronizers' outputs before
++  // the test bypass, whose mux synthesis may build with a term from the pin.
++  assign feat_tready = feat_tready_reg && !core_rst_sync;
++  assign skip_tready = skip_tready_reg && !core_rst_sync;
++  assign wgt_tready = wgt_tready_reg && !core_rst_sync;
++  assign out_tvalid = out_tvalid_reg && !core_rst_sync;
++  assign cfg_ack = cfg_ack_reg && !cfg_rst_sync;
 +
    // root clock gates
    logic [8:0] gate_enable;
    logic       feat_in_clk;
-@@ -173,7 +188,7 @@
+@@ -173,7 +195,7 @@
      .cfg_we         (cfg_we),
      .cfg_addr       (cfg_addr),
      .cfg_wdata      (cfg_wdata),
@@ -75,7 +117,7 @@ diff -ru a/rtl/fpn_merge.sv b/rtl/fpn_merge.sv
      .cfg_rdata      (cfg_rdata),
      .clk            (clk),
      .core_rst       (core_rst),
-@@ -215,7 +230,7 @@
+@@ -215,7 +237,7 @@
      .framing_error  (errors[0]),
      .feat_tdata     (feat_tdata),
      .feat_tvalid    (feat_tvalid),
@@ -84,7 +126,7 @@ diff -ru a/rtl/fpn_merge.sv b/rtl/fpn_merge.sv
      .feat_tlast     (feat_tlast),
      .input_write    (feat_write),
      .input_address  (feat_address),
-@@ -258,7 +273,7 @@
+@@ -258,7 +280,7 @@
      .framing_error  (errors[1]),
      .skip_tdata     (skip_tdata),
      .skip_tvalid    (skip_tvalid),
@@ -93,7 +135,7 @@ diff -ru a/rtl/fpn_merge.sv b/rtl/fpn_merge.sv
      .skip_tlast     (skip_tlast),
      .buffer_write   (skip_write),
      .buffer_address (skip_write_address),
-@@ -304,7 +319,7 @@
+@@ -304,7 +326,7 @@
      .framing_error(errors[2]),
      .wgt_tdata    (wgt_tdata),
      .wgt_tvalid   (wgt_tvalid),
@@ -102,7 +144,7 @@ diff -ru a/rtl/fpn_merge.sv b/rtl/fpn_merge.sv
      .wgt_tlast    (wgt_tlast),
      .write        (weight_write),
      .target       (weight_target),
-@@ -648,7 +663,7 @@
+@@ -648,7 +670,7 @@
      .room            (out_room),
      .idle            (out_idle),
      .out_tdata       (out_tdata),
@@ -146,6 +188,28 @@ diff -ru a/rtl/merge_unit.sv b/rtl/merge_unit.sv
    read_before_use: assert property (@(posedge clk) disable iff (rst)
      access_valid[0] |-> $past(psum_read));
    skip_before_use: assert property (@(posedge clk) disable iff (rst)
+diff -ru a/rtl/reset_sync.sv b/rtl/reset_sync.sv
+--- a/rtl/reset_sync.sv
++++ b/rtl/reset_sync.sv
+@@ -2,7 +2,8 @@
+   input  logic clk,
+   input  logic rst_n_in,
+   input  logic test_mode,
+-  output logic rst_out
++  output logic rst_out,
++  output logic rst_sync_out
+ );
+ 
+   logic stage1;
+@@ -21,4 +22,8 @@
+   // test mode hands the pin straight to the control registers
+   assign rst_out = test_mode ? !rst_n_in : !stage2;
+ 
++  // the synchronized reset without the bypass, for gates that must not see the pin past the
++  // synchronizer
++  assign rst_sync_out = !stage2;
++
+ endmodule
 diff -ru a/rtl/sequencer.sv b/rtl/sequencer.sv
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv

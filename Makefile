@@ -121,8 +121,7 @@ gds: final
 	@tail -1 $(LOGS)/gds.log
 
 # hand-off views of the layout in build folder $(1), with timing models from constraints without
-# the port drivers, which belong to the parent; a LEF in $(2) fixes the outline and pins, and 1 in
-# $(3) lets the outputs that a reset gates carry an arc from it
+# the port drivers, which belong to the parent; a LEF in $(2) fixes the outline and pins
 define write_views
 	@mkdir -p $(1)/views $(1)/views_sdc $(1)/logs
 	@grep -v "^set_driving_cell" $(SDC_FILE) > $(1)/views_sdc/func_views.sdc
@@ -136,7 +135,7 @@ define write_views
 	@cp $(SDC_FILE) $(1)/views/$(DESIGN)_func.sdc
 	@cp constraints/shift.sdc $(1)/views/$(DESIGN)_shift.sdc
 	@ls $(1)/views
-	@$(MAKE) -s -f scripts/signoff_checks.mk views-check BUILD=$(1) VIEWS_DIR=$(1)/views VIEWS_REFERENCE_LEF=$(2) VIEWS_GATED=$(3)
+	@$(MAKE) -s -f scripts/signoff_checks.mk views-check BUILD=$(1) VIEWS_DIR=$(1)/views VIEWS_REFERENCE_LEF=$(2)
 endef
 
 # release 1.0's views, from the base layout

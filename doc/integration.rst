@@ -124,8 +124,8 @@ Clocks and timing
 ===========  ====================  ====================  ====================  ====================
 clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
 ===========  ====================  ====================  ====================  ====================
-``clk``      151.5 to 308.4 ps     98.5 to 184.3 ps      407.0 to 510.8 ps     230.3 to 296.5 ps
-``cfg_clk``  95.0 to 105.6 ps      58.8 to 65.8 ps       244.7 to 280.1 ps     131.9 to 147.6 ps
+``clk``      145.9 to 286.2 ps     85.1 to 163.7 ps      386.4 to 509.4 ps     211.2 to 277.2 ps
+``cfg_clk``  83.1 to 95.8 ps       50.0 to 57.1 ps       209.7 to 272.6 ps     113.5 to 138.5 ps
 ===========  ====================  ====================  ====================  ====================
 
 The insertion delays are the earliest and latest rising arrival at the block's sinks, and the output figures the range of the clock-to-output arcs into 10 fF, both for a transition of 20 ps at the clock pin (*views check*, release 1.1). The earliest sinks are the memory clock pins, which the block clocks about 100 ps ahead of its registers. The clock report of the routed layout at SS reads ``clk`` at its registers from 288 to 330 ps (303 ps on average) and at the memory clock pins from 169 to 212 ps, and ``cfg_clk`` at its registers from 115 to 118 ps (``make clock-report``, release 1.1).
@@ -249,31 +249,21 @@ Release 1.5 is release 1.1's function with ECO 2, which mends six faults at the 
 
 For the NPU the repair changes the following. The resets and the register port behave as ``doc/interface.rst`` now states.
 
-- The four stream handshake outputs and ``cfg_ack`` are the AND of their flop and the inverted synchronized reset of their domain, which asserts at the fall of the pin. Their models therefore carry a combinational arc from the reset pin besides the clock-to-output arc, and a parent that times the reset's assertion sees the path from the pin to these outputs.
+- The four stream handshake outputs and ``cfg_ack`` are the AND of their flop and the inverted output of their domain's reset synchronizer, taken ahead of its test bypass. They fall as soon as the synchronizer is cleared at the fall of the pin. Their models carry the clock-to-output arc alone, because the path from the pin through the synchronizer's asynchronous clear is not timed, as for every other reset. The gates follow the synchronizers in test mode too, so after a reset pulse with ``test_mode`` at 1 these outputs stay 0 until the second edge of their clock after the rise.
 - After ``cfg_rst_n`` rises, the register port takes its first request at the fourth ``cfg_clk`` edge, one edge later than releases 1.0 to 1.4.
 - ``rst_n`` asserted more than one ``clk`` period before the edge that would set DONE leaves DONE and both flags unchanged, where releases 1.1 to 1.4 set DONE when ``rst_n`` came in the last ``cfg_clk`` cycle before that edge.
 - Its functional constraints are ``constraints/func_eco2.sdc``: the paths from ``cfg_rst_n`` into ``clk`` are bounded by the ``clk`` period, and every other line is release 1.1's. The views carry that file as ``fpn_merge_func.sdc``.
 
-==================  ==============
-port                gated by
-==================  ==============
-``feat_tready``     ``rst_n``
-``skip_tready``     ``rst_n``
-``wgt_tready``      ``rst_n``
-``out_tvalid``      ``rst_n``
-``cfg_ack``         ``cfg_rst_n``
-==================  ==============
-
-``make eco2-views`` writes the hand-off set into ``build/fpn_merge_eco2/views/``, with release 1.4's files and the list of spare cells. The views check holds each output above to its clock's arc and the arc from its reset. The timing models, netlist, SPEF, chain file and GDS are new, and test patterns must be made from release 1.5's own chain file (12 chains of 987 flops). The NPU takes its Liberty at SS and FF in place of release 1.4's and balances its tree against these insertion delays:
+``make eco2-views`` writes the hand-off set into ``build/fpn_merge_eco2/views/``, with release 1.4's files and the list of spare cells. The views check holds these outputs to their clock's arc, as every other output. The timing models, netlist, SPEF, chain file and GDS are new, and test patterns must be made from release 1.5's own chain file (12 chains of 987 flops). The NPU takes its Liberty at SS and FF in place of release 1.4's and balances its tree against these insertion delays:
 
 ===========  ====================  ====================  ====================  ====================
 clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
 ===========  ====================  ====================  ====================  ====================
-``clk``      151.5 to 308.4 ps     98.5 to 184.3 ps      407.0 to 510.8 ps     230.3 to 296.5 ps
-``cfg_clk``  95.0 to 105.6 ps      58.8 to 65.8 ps       244.7 to 280.1 ps     131.9 to 147.6 ps
+``clk``      145.9 to 286.2 ps     85.1 to 163.7 ps      386.4 to 509.4 ps     211.2 to 277.2 ps
+``cfg_clk``  83.1 to 95.8 ps       50.0 to 57.1 ps       209.7 to 272.6 ps     113.5 to 138.5 ps
 ===========  ====================  ====================  ====================  ====================
 
-The figures are those of release 1.5's models, for a transition of 20 ps at the clock pin and 10 fF on the outputs (*views check* of the working build, run 37).
+The figures are those of release 1.5's models, for a transition of 20 ps at the clock pin and 10 fF on the outputs (*views check* of the record build of release 1.5, run 38).
 
 Estimates
 ---------

@@ -170,7 +170,7 @@ clocks, test                   south     28             stream budgets; 4.0 ns i
 
 The reset bounds are those of release 1.5 (``constraints/func_eco2.sdc``). Releases 1.0 to 1.4 bound every path from ``cfg_rst_n`` at 4.0 ns (``constraints/func.sdc`` and the grade's ``constraints/func_1250.sdc``).
 
-Every stream input is captured in a flop with no logic ahead of it, and every output leaves a flop, because 400 to 490 ps of input delay leaves about 460 ps for a path that must also carry the clock latency and setup. The exceptions are ``out_tready`` and the handshake outputs under reset. A receiver can take a word in any cycle, so ``out_tready`` drives the load select of the output register through one or two gates, timed from its 400 ps arrival. ``feat_tready``, ``skip_tready``, ``wgt_tready`` and ``out_tvalid`` are the AND of their flop and the inverted synchronized ``rst_n``, and ``cfg_ack`` the AND of its flop and the inverted synchronized ``cfg_rst_n``, so that they are 0 from the assertion of the synchronized reset, which asserts at the fall of the pin. Each gate lies on its port's output path, which keeps its budget (445 ps, and 1.6 ns for ``cfg_ack``). Input ports are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
+Every stream input is captured in a flop with no logic ahead of it, and every output leaves a flop, because 400 to 490 ps of input delay leaves about 460 ps for a path that must also carry the clock latency and setup. The exceptions are ``out_tready`` and the handshake outputs under reset. A receiver can take a word in any cycle, so ``out_tready`` drives the load select of the output register through one or two gates, timed from its 400 ps arrival. ``feat_tready``, ``skip_tready``, ``wgt_tready`` and ``out_tvalid`` are the AND of their flop and the inverted synchronized ``rst_n``, and ``cfg_ack`` the AND of its flop and the inverted synchronized ``cfg_rst_n``, so that they are 0 from the assertion of the synchronized reset, which asserts at the fall of the pin. The gates take each synchronizer's output ahead of its test bypass, so that no path in the functional mode leads from a reset pin past its synchronizer, even where synthesis builds the bypass mux with a term from the pin. Each gate lies on its port's output path, which keeps its budget (445 ps, and 1.6 ns for ``cfg_ack``). Input ports are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
 
 Floorplan
 ---------

@@ -79,7 +79,7 @@ eco2-views: eco2-gds eco-views
 	@$(ECO2_MAKE) eco2-write-views
 
 eco2-write-views:
-	$(call spare_views,$(ECO2_BUILD),1)
+	$(call spare_views,$(ECO2_BUILD))
 
 # release 1.3's power bounds and the spare check hold for release 1.5
 eco2-own-checks:

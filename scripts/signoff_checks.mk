@@ -214,14 +214,12 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_DOCUMENT ?= doc/integration.rst
 # a drop-in's views keep this LEF's size and pins
 VIEWS_REFERENCE_LEF ?=
-# outputs gated by a reset pin have an arc from it, as the document's (port, gated by) table gives
-VIEWS_GATED ?=
 
 views-check:
 	@mkdir -p $(CHECKS)/views
 	@python3 scripts/views_check.py --views $(VIEWS_DIR) --name $(DESIGN) --document $(VIEWS_DOCUMENT) \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
-	  $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF)) $(if $(VIEWS_GATED),--gated) \
+	  $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF)) \
 	  > $(CHECKS)/views/check.log 2>&1; \
 	status=$$?; cat $(CHECKS)/views/check.log; \
 	[ $$status -eq 0 ] && grep -q '^VIEWS CHECK PASS' $(CHECKS)/views/check.log

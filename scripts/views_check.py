@@ -12,7 +12,6 @@ parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--tracks", required=True)
 parser.add_argument("--copies", type=int, default=8)
 parser.add_argument("--reference-lef")
-parser.add_argument("--gated", action="store_true", help="outputs gated by a reset, from the document's (port, gated by) table")
 options = parser.parse_args()
 
 faults = 0
@@ -101,24 +100,12 @@ for rows in simple_tables(document):
         pin_rows = rows[1:]
     if rows and rows[0] == ["placement", "value"]:
         placement_rows = rows[1:]
-# outputs that a reset pin gates, with an arc from that pin besides their clock's
-gated = {}
-if options.gated:
-    gated_rows = [rows[1:] for rows in simple_tables(document) if rows and rows[0] == ["port", "gated by"]]
-    if len(gated_rows) != 1:
-        fault(f"{options.document}: {len(gated_rows)} tables (port, gated by), one expected")
-    for port, reset in (gated_rows[0] if len(gated_rows) == 1 else []):
-        gated[port.strip("`")] = reset.strip("`")
 if pin_rows is None:
     fault(f"{options.document}: no pin table (edge, layer, direction, ports, timing, count)")
     pin_rows = []
 if placement_rows is None:
     fault(f"{options.document}: no placement table (placement, value)")
     placement_rows = []
-
-for name in gated:
-    if name not in {bit for row in pin_rows for port in re.findall(r"``([^`]+)``", row[3]) for bit in bits(port)}:
-        fault(f"{options.document}: gated output {name} is not in the pin table")
 
 table = {}
 for edge, layer, direction, listed, timing, count in pin_rows:
@@ -593,9 +580,8 @@ for corner, pins in models.items():
                 fault(f"{corner} liberty reset {name} has {', '.join(sorted(kinds)) or 'no arcs'}, not setup alone")
         elif timing in clocks:
             wanted = {"setup_rising", "hold_rising"} if pin["direction"] == "input" else {"rising_edge"}
-            arcs = {(timing, kind) for kind in wanted} | ({(gated[name], "combinational")} if name in gated else set())
-            if set(pin["arcs"]) != arcs:
-                fault(f"{corner} liberty pin {name} has {sorted(pin['arcs']) or 'no arcs'}, {options.document} gives {sorted(arcs)}")
+            if kinds != wanted or related != {timing}:
+                fault(f"{corner} liberty pin {name} has {sorted(pin['arcs']) or 'no arcs'}, {options.document} gives {', '.join(sorted(wanted))} from {timing}")
         else:
             fault(f"{options.document}: {name} has timing '{timing}', which is no clock, static, unread or reset")
 

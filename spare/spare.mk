@@ -17,10 +17,9 @@ spare-own-checks:
 spare-views: spare-gds eco-views
 	@$(SPARE_MAKE) spare-write-views
 
-# the views of a build with spare modules and their list. Arguments: the build folder, and 1 where
-# outputs are gated by the resets.
+# the views of a build with spare modules and their list. Argument: the build folder.
 define spare_views
-	$(call write_views,$(1),$(ECO_BUILD)/views/$(DESIGN).lef,$(2))
+	$(call write_views,$(1),$(ECO_BUILD)/views/$(DESIGN).lef)
 	@LAYOUT_DEF=$(1)/layout/final.def SPARE_CELLS=$(1)/views/$(DESIGN)_spare_cells.txt \
 	  $(PNR) scripts/spare_list.tcl > $(1)/logs/spare_list.log 2>&1 || { tail -5 $(1)/logs/spare_list.log; exit 1; }
 	@grep "^spare cells listed" $(1)/logs/spare_list.log

@@ -42,7 +42,7 @@ done_race         a write of 1 to STATUS bit 1 at the edge that sets DONE and on
                   write clears DONE
 ================  ===========================================================================
 
-All twelve runs pass in the simulator and in Verilator (``tb/run.sh``). The sign-off's bench check gave 13.3 s of RTL time for the twelve together in the record run of release 1.1.2 at ``-j 12``, ``done_race`` being the longest (1.4 s alone). The workload measures 1,095 cycles a smoothed 64-channel pixel at 4 lanes (specification: 1,120).
+All twelve runs pass in the simulator and in Verilator (``tb/run.sh``). The sign-off's bench check gave 13.3 s of RTL time for the twelve together in the record run of release 1.1.2 at ``-j 12``, ``done_race`` being the longest (1.4 s alone). The workload (128 channels) measures 1,101 cycles a smoothed pixel at 4 lanes, from the first word of its first smoothed row to the first word of its last (specification: 1,120), in every configuration's sign-off of the record runs of ``04b8775`` and release 1.5.
 
 The edge at which DONE is set cannot be found from the pins in the level that the write is meant to meet, because requests are taken at most every other edge. Both clocks repeat their pattern every 3,556 ns (4,000 ``clk`` and 889 ``cfg_clk`` cycles), so ``done_race`` starts every level at a whole number of these periods after the first, and the level then runs in the same cycles. The edge that sets DONE is the last one at which a read still sees BUSY. The first level reads STATUS at every even edge after the START write, which leaves two candidates: the last even edge that reads BUSY and the odd edge after it. The second level writes DONE two edges before that odd edge and reads STATUS at it and two edges later, which settles the edge (22,052 after the START write) and shows that the earlier write does not keep DONE from being set. The third level writes DONE at that edge, and the fourth and fifth one and two edges after it, each with a read two edges before the write, one two edges after it and one at the end of the level. The write that meets the setting leaves DONE set, and the later ones clear it. The levels after the first require the last output word to come at the same time after START as in the first, and the reads around the write to agree with the edge. Otherwise the run fails with "the write cannot be placed in the cycle that sets DONE". ``make check-tests`` shows both failures: with a random ``out_tready`` (``+ready_pct=30``) the levels no longer repeat, and on a copy of the RTL in which the clear wins over the setting of DONE (``tests/cases/done_race_bad/clear_wins.patch``) the write at the edge that sets DONE leaves STATUS at 0.
 

@@ -5,8 +5,9 @@ Each row is one run of the layout from the placed database, with the RTL and syn
 ``runs/lanes.rst``, but for run 14, which starts from the routed database of run 13, runs
 15 and 16, the 1.25 GHz grade, which start from release 1.1's RTL synthesized at 800 ps, and
 runs 17 to 27, the power recovery of release 1.3, which start from release 1.1's RTL
-synthesized at 889 ps with larger clock-gate banks, and runs 28 to 36, the spare-cell base of
-release 1.4, which start from release 1.3's synthesis. Setup is
+synthesized at 889 ps with larger clock-gate banks, runs 28 to 36, the spare-cell base of
+release 1.4, which start from release 1.3's synthesis, and runs 37 and 38, release 1.5, which
+start from the synthesis of the RTL with ECO 2. Setup is
 the worst slack at SS and hold the worst at SS and FF, over both modes, on extracted wires from
 detailed routing on (on global routes and placement before). Overflow is the count of
 global-route edges over their capacity less the 25% adjustment; every such edge still had free
@@ -52,6 +53,8 @@ run  stage reached                   setup SS       TNS  hold SS   hold FF   ove
 34   clock tree, spares removed      +22.4 ps (CT)  0    +25.6 ps  +10.1 ps  not routed  not routed  15,190    ``spare_base.rst``
 35   GDS, gate clocks after placing  +24.8 ps       0    +22.9 ps  +6.7 ps   131         0           15,428    ``spare_base.rst``
 36   GDS, gates off the tree         +18.8 ps       0    +21.2 ps  +9.2 ps   135         0           15,435    ``spare_base.rst``
+37   GDS, ECO 2, first form          +16.3 ps       0    +30.1 ps  +9.6 ps   171         0           15,462    ``eco2.rst``
+38   GDS, ECO 2 (release 1.5)        +17.8 ps       0    +19.2 ps  +5.5 ps   135         0           15,344    ``eco2.rst``
 ===  ==============================  =============  ===  ========  ========  ==========  ==========  ========  ======================
 
 Runs 3, 7, 8, 9, 10, 12, 13 and 14 went through the whole sign-off (``signoff.rst``, and

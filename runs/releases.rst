@@ -24,6 +24,12 @@ release  commit                      change                                     
 1.3      ``f0c3433``                 the power recovery of release 1.1 at 889 ps,     record run of ``151123a``: ``fpn_merge_lp`` 28
                                      run 27, in the same outline                      passed; release run: 29 passed
                                      (``runs/release-1.3.rst``)
+1.4      ``674c11e``                 the spare-cell base of release 1.3, run 36, in   record run of ``b77c8ed``: ``fpn_merge_spare`` 28
+                                     the same outline (``runs/release-1.4.rst``)      passed, its own checks failed on the memory clock
+                                                                                      leads; release run: 29 passed
+1.5      ``c3572f1``                 ECO 2, the repair of six engine faults, run 38   record run of ``47d07e9``: ``fpn_merge_eco2`` 29
+                                     with release 1.4's settings                      passed, own checks passed; release run: 30 passed
+                                     (``runs/release-1.5.rst``)
 =======  ==========================  ===============================================  ====================================================
 
 The record run is ``make signoff`` with ``--record`` in ``SIGNOFF_FLAGS``, from a clean clone in an empty build folder. It builds the layouts, runs the whole sign-off and writes ``signoff.csv``. The release run is ``signoff run`` with ``--release`` on that build, checked out at the release commit, and compares the figures with the record.
@@ -80,3 +86,8 @@ Release 1.4
 
 Release 1.4 is commit ``674c11e``, the spare-cell base of release 1.3 for a later fix in metal alone. It is release 1.3 built again (``signoff/fpn_merge_spare.toml``, ``build/fpn_merge_spare``) with 57 spare modules, 855 cells, fixed in its base layers on a grid of at most 20 um, in release 1.1's outline and with its pins, macros and supply pins, and its LEF is release 1.1's file (``spare_base.rst``). The record run from a clean clone of ``b77c8ed`` took 146 minutes for the five configurations, in three streams side by side, and each passed the sign-off; the own checks passed on releases 1.0 to 1.3 and failed on release 1.4's memory clock leads (four pins at 115.7 to 130.9 ps against 100 +- 15 ps). The release run on that build passed in 30 minutes. Release 1.4 stands open on the memory leads (``release-1.4.rst``).
 
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``c3572f1``, the repair of six engine faults found at the ports and in the constraints. It is release 1.1's RTL with ECO 2 (``eco/eco2_rtl.patch``), laid out once as run 38 with release 1.4's settings and spare modules (``signoff/fpn_merge_eco2.toml``, ``build/fpn_merge_eco2``), with its own functional constraints (``constraints/func_eco2.sdc``), in release 1.1's outline and with its pins, macros and supply pins, and its LEF is release 1.1's file (``eco2.rst``). Releases 1.0 to 1.4 keep the six faults. The bench now measures cycles a smoothed pixel over whole row slots, and the record run of releases 1.0 to 1.4 from a clean clone of ``04b8775`` took 146 minutes, passed each sign-off with 1,101 cycles a pixel and left their views as recorded. Release 1.5's record run of ``47d07e9`` passed the sign-off with 29 checks and its own checks, and the release run on that build passed 30 checks in 41 minutes (``release-1.5.rst``).

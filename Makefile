@@ -13,6 +13,11 @@ ifneq ($(VARIANT),)
 include flow/$(VARIANT).mk
 endif
 
+# a release's memory clock delay cells (flow/memory_delay.mk), in release 1.4's build alone
+ifneq ($(MEMORY_DELAY_SETTINGS),)
+include $(MEMORY_DELAY_SETTINGS)
+endif
+
 BUILD = build/$(DESIGN)
 SYNTH_DIR = $(BUILD)/synth
 RESULTS = $(BUILD)/layout
@@ -21,7 +26,7 @@ LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 STAGE = flow/stage.sh
 SETTINGS = flow/config.mk tools/tools.mk flow/read_design.tcl $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).mk) \
-  $(if $(VARIANT),flow/$(VARIANT).mk $(VARIANT_SETTINGS))
+  $(if $(VARIANT),flow/$(VARIANT).mk $(VARIANT_SETTINGS)) $(MEMORY_DELAY_SETTINGS)
 RTL = $(SOURCE_ROOT)/rtl/files.f $(addprefix $(SOURCE_ROOT)/,$(shell cat $(SOURCE_ROOT)/rtl/files.f 2>/dev/null))
 
 export TOP = $(DESIGN)
@@ -106,7 +111,7 @@ fill: route
 	$(call layout_stage,fill,$(RESULTS)/route.odb,$(LATE_SETTINGS))
 
 eco: fill
-	$(call layout_stage,eco,$(RESULTS)/fill.odb,$(LATE_SETTINGS))
+	$(call layout_stage,eco,$(RESULTS)/fill.odb,$(LATE_SETTINGS) flow/memory_delay.tcl)
 	@grep -h "^eco" $(LOGS)/eco.log
 
 final: eco

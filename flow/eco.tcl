@@ -47,6 +47,11 @@ if {$setup_miss || $hold_miss || $slew_misses || $cap_misses || [llength $lead_m
   global_route -start_incremental
   if {[llength $lead_misses]} {
     trim_memory_leads $lead_misses
+    # a build may put delay cells at the pins that the trim leaves early
+    if {[info exists ::env(MEMORY_CLOCK_DELAY_CELLS)] && $::env(MEMORY_CLOCK_DELAY_CELLS) ne ""} {
+      source flow/memory_delay.tcl
+      puts "eco: memory clock delay cells [delay_memory_clocks $lead_misses]"
+    }
   }
   repair_design
   if {$setup_miss} {
@@ -102,6 +107,10 @@ if {$setup_miss || $hold_miss || $slew_misses || $cap_misses || [llength $lead_m
 
   extract_parasitics -for_timing
   report_scenes eco_after
+  if {[llength $lead_misses]} {
+    puts "eco: memory clock leads after routing"
+    memory_lead_misses
+  }
 }
 
 write_db $::env(RESULTS)/eco.odb

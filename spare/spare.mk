@@ -1,9 +1,10 @@
 # release 1.4: release 1.3 built again with spare modules in its base layers (flow/spare.mk), from
-# the patched copy of the RTL in release 1.1's outline and with its pins
+# the patched copy of the RTL in release 1.1's outline and with its pins, and with delay cells at
+# the memory clock pins that the routed trim leaves early (flow/memory_delay.mk)
 SPARE = spare
 SPARE_NAME = $(DESIGN)_$(SPARE)
 SPARE_BUILD = build/$(SPARE_NAME)
-SPARE_MAKE = $(MAKE) -s VARIANT=$(SPARE) BUILD=$(SPARE_BUILD) SOURCE_ROOT=$(ECO_SOURCE)
+SPARE_MAKE = $(MAKE) -s VARIANT=$(SPARE) BUILD=$(SPARE_BUILD) SOURCE_ROOT=$(ECO_SOURCE) MEMORY_DELAY_SETTINGS=flow/memory_delay.mk
 
 .PHONY: spare-views spare-write-views spare-own-checks spare-marked-picture
 

@@ -222,25 +222,25 @@ current of eight copies                                680 mA              615 m
 
 The NPU may keep its grid sized for release 1.1: release 1.3 draws less in every figure.
 
-Spare-cell base (release 1.4)
------------------------------
+Spare-cell base (release 1.4.1)
+-------------------------------
 
 Release 1.4 is release 1.3 built again with spare cells in its base layers, so that a later fix of a few gates and flops can be made in metal and vias alone. Its function, clocks, port budgets and constraints are release 1.1's, as in release 1.3, and it drops into the same slot: the cell name, the outline, the pins (names, directions, layers, shapes and positions), the supply straps and the macro set are release 1.1's, and its LEF is release 1.1's file byte for byte, so the placement, keep-outs, channels, origins, supply connection, pin table, resets and register map above hold unchanged. The views check of release 1.4 compares its LEF with release 1.1's (*views check*: "size and 440 pins equal").
 
 ``make spare-views`` writes the hand-off set into ``build/fpn_merge_spare/views/``, with the files above and one more, ``fpn_merge_spare_cells.txt``: every spare cell with its module, cell, place, orientation and the net on each pin, for the team that will make a metal fix (``doc/plan.rst`` says what such a fix may and may not do). Both SDC files are release 1.1's. The timing models, netlist, SPEF and GDS are new, and so is the chain file: the chains keep release 1.3's count and lengths (12 chains of 986 and 987 flops, ``scan_lockup_0`` in chain 0), but the order in each chain follows the new placement, so test patterns must be made from release 1.4's own chain file.
 
-To use release 1.4, the NPU takes its Liberty at SS and FF in place of release 1.3's and balances its tree against these insertion delays:
+Release 1.4.1 is the layout of release 1.4 with six delay cells at five memory clock pins, placed and routed by the ECO stage; its netlist, SPEF and timing models replace release 1.4's, its LEF, constraints and chain file are release 1.4's files, and its list of spare cells has release 1.4's lines in another order. To use release 1.4.1, the NPU takes its Liberty at SS and FF in place of release 1.3's or 1.4's and balances its tree against these insertion delays:
 
 ===========  ====================  ====================  ====================  ====================
 clock        insertion, SS         insertion, FF         to outputs, SS        to outputs, FF
 ===========  ====================  ====================  ====================  ====================
-``clk``      137.3 to 286.9 ps     81.7 to 166.7 ps      396.3 to 501.3 ps     218.9 to 274.0 ps
+``clk``      156.2 to 286.9 ps     91.6 to 166.7 ps      396.3 to 501.3 ps     218.9 to 274.0 ps
 ``cfg_clk``  80.1 to 95.3 ps       48.1 to 57.2 ps       224.1 to 268.6 ps     115.6 to 136.6 ps
 ===========  ====================  ====================  ====================  ====================
 
-The figures are those of release 1.4's models, for a transition of 20 ps at the clock pin and 10 fF on the outputs (*views check* in the record run of release 1.4). Against release 1.3 the latest ``clk`` sink is 8.9 ps earlier at SS and 3.7 ps earlier at FF, the earliest 17.0 ps earlier at SS, the latest ``clk`` output 21.6 ps later at SS and 2.8 ps later at FF, and ``cfg_clk`` is clocked about 30 ps earlier at SS; the NPU re-balances to these figures, and its port budgets stay release 1.1's. Four memory clock pins lead the mean register by more than the 115 ps that the project holds them to (115.7 to 130.9 ps, ``runs/release-1.4.rst``); the models carry those arrivals.
+The figures are those of release 1.4.1's models, for a transition of 20 ps at the clock pin and 10 fF on the outputs (*views check* in the record run of release 1.4.1, ``runs/release-1.4.1.rst``). Against release 1.3 the latest ``clk`` sink is 8.9 ps earlier at SS and 3.7 ps earlier at FF, the earliest 1.9 ps later at SS, the latest ``clk`` output 21.6 ps later at SS and 2.8 ps later at FF, and ``cfg_clk`` is clocked about 30 ps earlier at SS; the NPU re-balances to these figures, and its port budgets stay release 1.1's. Against release 1.4 only the earliest ``clk`` sink moved, 18.9 ps later at SS and 9.9 ps at FF, since the earliest sinks were the memories that now have delay cells. Every memory clock pin leads the mean register by 89.6 to 108.9 ps at SS, within the 100 +- 15 ps that the project holds them to.
 
-Release 1.4 met setup at SS by +25.6 ps and hold at FF by +9.5 ps, with a port-register skew of 17.1 ps at SS against 44.5 ps, and its static IR drop is 1.98% on VDD and 1.88% on VSS, as release 1.3's (sign-off of the record run, ``runs/release-1.4.rst``). Its standard cells draw 15.645 mW over the sign-off's full-load window against release 1.3's 15.539 mW, and by the project's power check 15.961 mW at full load and 1.166 mW idle against 15.853 and 1.125 mW; the current per copy at full load is 77.1 mA at 0.7 V against 76.9 mA. The NPU may keep its grid as sized for release 1.1.
+Release 1.4.1 met setup at SS by +25.6 ps and hold at FF by +9.5 ps, as release 1.4, with a port-register skew of 17.1 ps at SS against 44.5 ps, and its static IR drop is 1.98% on VDD and 1.88% on VSS, as release 1.3's (sign-off of the record run, ``runs/release-1.4.1.rst``). Its standard cells draw 15.659 mW over the sign-off's full-load window against release 1.3's 15.539 mW, and by the project's power check 15.975 mW at full load and 1.180 mW idle against 15.853 and 1.125 mW; the current per copy at full load is 77.1 mA at 0.7 V against 76.9 mA. The NPU may keep its grid as sized for release 1.1.
 
 Engine repair (release 1.5)
 ---------------------------

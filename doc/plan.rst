@@ -411,7 +411,7 @@ A bank is capped at 12 bits, about 7.4 fF, so that an ``ICGx2`` stays near 35 ps
 Limits that bound it
 ~~~~~~~~~~~~~~~~~~~~
 
-Setup at SS must hold at 889 ps (release 1.1 had +42.3 ps), so a slower tree is paid for in setup slack and hold. Port registers stay within the sign-off's port skew. The memories' clock lead on the mean register is held to 100 +- 15 ps on the routed tree: the feeds are chosen after the leaves are built and sized, a feed that the placed buffers leave late moves up the tree, and the ECO stage weakens the buffer of an early memory on the routed tree (``flow/memory_lead.tcl``). The tree stays under half the period in insertion and a tenth in skew, and the root gates' enables stay timed against the early arrival. Idle power must not exceed release 1.1's 1.421 mW. SLVT stays under 25%, static IR drop under 3%, and the fixed-latency paths keep their stage use and fanout limits. The SS leakage of the SLVT cells is reported before and after (``make slvt-leakage``).
+Setup at SS must hold at 889 ps (release 1.1 had +42.3 ps), so a slower tree is paid for in setup slack and hold. Port registers stay within the sign-off's port skew. The memories' clock lead on the mean register is held to 100 +- 15 ps on the routed tree: the feeds are chosen after the leaves are built and sized, a feed that the placed buffers leave late moves up the tree, and the ECO stage weakens the buffer of an early memory on the routed tree (``flow/memory_lead.tcl``); in release 1.4's build, where the weakest buffer leaves a pin early, it adds up to three delay cells between that buffer and the pin (``flow/memory_delay.tcl``). The tree stays under half the period in insertion and a tenth in skew, and the root gates' enables stay timed against the early arrival. Idle power must not exceed release 1.1's 1.421 mW. SLVT stays under 25%, static IR drop under 3%, and the fixed-latency paths keep their stage use and fanout limits. The SS leakage of the SLVT cells is reported before and after (``make slvt-leakage``).
 
 The first runs use release 1.1's RTL unchanged: synthesis, the tree and the placement settings are the levers. An RTL change for power needs the power report that shows its group, goes in as a patch of its own on the 1.1 copy, passes the same testbench with the same cycle counts and latencies, and has its own design review. A target that three different, well-founded attempts miss stays listed with its best figure and its cause.
 

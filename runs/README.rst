@@ -6,8 +6,9 @@ Each row is one run of the layout from the placed database, with the RTL and syn
 15 and 16, the 1.25 GHz grade, which start from release 1.1's RTL synthesized at 800 ps, and
 runs 17 to 27, the power recovery of release 1.3, which start from release 1.1's RTL
 synthesized at 889 ps with larger clock-gate banks, runs 28 to 36, the spare-cell base of
-release 1.4, which start from release 1.3's synthesis, and runs 37 and 38, release 1.5, which
-start from the synthesis of the RTL with ECO 2. Setup is
+release 1.4, which start from release 1.3's synthesis, runs 37 and 38, release 1.5, which
+start from the synthesis of the RTL with ECO 2, and run 39, release 1.4.1, which is run 36 with
+delay cells at five memory clock pins from its ECO stage on. Setup is
 the worst slack at SS and hold the worst at SS and FF, over both modes, on extracted wires from
 detailed routing on (on global routes and placement before). Overflow is the count of
 global-route edges over their capacity less the 25% adjustment; every such edge still had free
@@ -55,6 +56,7 @@ run  stage reached                   setup SS       TNS  hold SS   hold FF   ove
 36   GDS, gates off the tree         +18.8 ps       0    +21.2 ps  +9.2 ps   135         0           15,435    ``spare_base.rst``
 37   GDS, ECO 2, first form          +16.3 ps       0    +30.1 ps  +9.6 ps   171         0           15,462    ``eco2.rst``
 38   GDS, ECO 2 (release 1.5)        +17.8 ps       0    +19.2 ps  +5.5 ps   135         0           15,344    ``eco2.rst``
+39   GDS, memory delay cells         +18.8 ps       0    +21.2 ps  +9.2 ps   135         0           15,435    ``release-1.4.1.rst``
 ===  ==============================  =============  ===  ========  ========  ==========  ==========  ========  ======================
 
 Runs 3, 7, 8, 9, 10, 12, 13 and 14 went through the whole sign-off (``signoff.rst``, and

@@ -1,6 +1,11 @@
 Release 1.4
 ===========
 
+Release 1.4.1 (``release-1.4.1.rst``) adds delay cells at five memory clock pins of this layout
+and meets the memory clock leads that release 1.4 misses; from ``a9d652d`` on,
+``build/fpn_merge_spare`` holds release 1.4.1's layout. This record is that of commit
+``674c11e``.
+
 Release 1.4 of fpn_merge is the spare-cell base of release 1.3, commit ``674c11e``, with the
 flow of ``b77c8ed``. It is release 1.1's RTL, the locked sources with ``eco/eco1_rtl.patch``,
 built again with release 1.3's 889 ps ``clk``, clock gating, tree and power settings

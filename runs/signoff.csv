@@ -59,6 +59,28 @@ fpn_merge_eco1,setup_slack_ns,0.042347
 fpn_merge_eco1,synth_cells,50030
 fpn_merge_eco1,timed_endpoints,52739
 fpn_merge_eco1,wire_length_um,346911
+fpn_merge_eco2,bench_idle_end_ns,243126
+fpn_merge_eco2,bench_idle_start_ns,236014
+fpn_merge_eco2,bench_lanes,4
+fpn_merge_eco2,bench_load_end_ns,177105
+fpn_merge_eco2,bench_load_start_ns,61508
+fpn_merge_eco2,bench_pixel_cycles,1101
+fpn_merge_eco2,cell_area_um2,9407.29
+fpn_merge_eco2,core_area_um2,26220
+fpn_merge_eco2,die_area_um2,26943.7
+fpn_merge_eco2,excepted_endpoints,134
+fpn_merge_eco2,exceptions,13
+fpn_merge_eco2,hold_slack_ns,0.007402
+fpn_merge_eco2,max_delays_ns,4.889
+fpn_merge_eco2,period_ns,0.889
+fpn_merge_eco2,pixel_cycles_at_4_lanes,1101
+fpn_merge_eco2,power_mw,97.7177
+fpn_merge_eco2,setup_slack_ns,0.023005
+fpn_merge_eco2,standard_cell_power_mw,15.5696
+fpn_merge_eco2,standard_cell_power_spare_mw,15.5696
+fpn_merge_eco2,synth_cells,49206
+fpn_merge_eco2,timed_endpoints,50971
+fpn_merge_eco2,wire_length_um,342182
 fpn_merge_lp,bench_idle_end_ns,243122
 fpn_merge_lp,bench_idle_start_ns,236010
 fpn_merge_lp,bench_lanes,4
@@ -86,7 +108,7 @@ fpn_merge_spare,bench_lanes,4
 fpn_merge_spare,bench_load_end_ns,177100
 fpn_merge_spare,bench_load_start_ns,61504
 fpn_merge_spare,bench_pixel_cycles,1101
-fpn_merge_spare,cell_area_um2,9498.7
+fpn_merge_spare,cell_area_um2,9499.25
 fpn_merge_spare,core_area_um2,26220
 fpn_merge_spare,die_area_um2,26943.7
 fpn_merge_spare,excepted_endpoints,136
@@ -95,32 +117,10 @@ fpn_merge_spare,hold_slack_ns,0.00947
 fpn_merge_spare,max_delays_ns,4.889
 fpn_merge_spare,period_ns,0.889
 fpn_merge_spare,pixel_cycles_at_4_lanes,1101
-fpn_merge_spare,power_mw,97.7914
+fpn_merge_spare,power_mw,97.8056
 fpn_merge_spare,setup_slack_ns,0.025627
-fpn_merge_spare,standard_cell_power_mw,15.6452
-fpn_merge_spare,standard_cell_power_spare_mw,15.6452
+fpn_merge_spare,standard_cell_power_mw,15.6594
+fpn_merge_spare,standard_cell_power_spare_mw,15.6594
 fpn_merge_spare,synth_cells,49544
 fpn_merge_spare,timed_endpoints,50964
-fpn_merge_spare,wire_length_um,349045
-fpn_merge_eco2,bench_idle_end_ns,243126
-fpn_merge_eco2,bench_idle_start_ns,236014
-fpn_merge_eco2,bench_lanes,4
-fpn_merge_eco2,bench_load_end_ns,177105
-fpn_merge_eco2,bench_load_start_ns,61508
-fpn_merge_eco2,bench_pixel_cycles,1101
-fpn_merge_eco2,cell_area_um2,9407.29
-fpn_merge_eco2,core_area_um2,26220
-fpn_merge_eco2,die_area_um2,26943.7
-fpn_merge_eco2,excepted_endpoints,134
-fpn_merge_eco2,exceptions,13
-fpn_merge_eco2,hold_slack_ns,0.007402
-fpn_merge_eco2,max_delays_ns,4.889
-fpn_merge_eco2,period_ns,0.889
-fpn_merge_eco2,pixel_cycles_at_4_lanes,1101
-fpn_merge_eco2,power_mw,97.7177
-fpn_merge_eco2,setup_slack_ns,0.023005
-fpn_merge_eco2,standard_cell_power_mw,15.5696
-fpn_merge_eco2,standard_cell_power_spare_mw,15.5696
-fpn_merge_eco2,synth_cells,49206
-fpn_merge_eco2,timed_endpoints,50971
-fpn_merge_eco2,wire_length_um,342182
+fpn_merge_spare,wire_length_um,349050

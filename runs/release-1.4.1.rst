@@ -2,7 +2,7 @@ Release 1.4.1
 =============
 
 Release 1.4.1 of fpn_merge is release 1.4's layout with six delay cells at five memory clock
-pins, with the flow of ``a9d652d``. Its RTL, synthesis, floorplan, spare modules, placement,
+pins, commit ``21fde90``, with the flow of ``a9d652d``. Its RTL, synthesis, floorplan, spare modules, placement,
 clock tree and routing are those of release 1.4 (run 36): built at
 ``a9d652d`` without the delay cells, the layout's netlist and SPEF have the SHA-256 of release
 1.4's views. From the ECO stage on it is run 39. Its configuration is still
@@ -85,7 +85,13 @@ only release 1.4's rows changed: the standard cells' power over the locked windo
 other figure of release 1.4 are unchanged, and the other five configurations wrote their
 recorded figures again.
 
-Release 1.4.1's own checks on that build: scan shift (12 chains, 1,243 cycles), x-propagation on
+The release run, ``signoff run signoff/fpn_merge_spare.toml --release -j 8`` on that build
+checked out at ``21fde90``, gave ``SIGNOFF PASS fpn_merge_spare: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`` in 39 minutes, with the record compared (24 items).
+CI (``bash .ci/run`` with an empty ``HOME``) passed in a clean clone of ``21fde90`` in 1,417 s
+beside it.
+
+Release 1.4.1's own checks on the record build: scan shift (12 chains, 1,243 cycles), x-propagation on
 the RTL and the netlist, the power check, the stage report, the clock report (leads 89.6 to
 108.9 ps, target 100 +- 15 ps), the lane check, the instance report and the spare check (reach
 18.47 um over 56,309 cells) passed.
@@ -124,8 +130,8 @@ cells placed, spares aside             56,303                      56,309
 utilization after routing              58.9%                       58.9%
 =====================================  ==========================  ==========================
 
-The six cells and their nets add 0.014 mW at full load and at idle alike: they are on the memories' clock,
-which the root gates do not stop. ``power_spare.rst`` and ``fixed_latency_spare.rst`` are the
+The six cells and their nets add 0.014 mW at full load and at idle alike: they are on the
+memories' clock, which the root gates do not stop. ``power_spare.rst`` and ``fixed_latency_spare.rst`` are the
 reports of the record build (``make spare-reports``).
 
 An early memory clock eases the memories' input hold and gives their read paths time, and the

@@ -30,6 +30,9 @@ release  commit                      change                                     
 1.5      ``c3572f1``                 ECO 2, the repair of six engine faults, run 38   record run of ``47d07e9``: ``fpn_merge_eco2`` 29
                                      with release 1.4's settings                      passed, own checks passed; release run: 30 passed
                                      (``runs/release-1.5.rst``)
+1.4.1    ``21fde90``                 release 1.4 with delay cells at five memory      record run of ``a9d652d``: ``fpn_merge_spare`` 28
+                                     clock pins, run 39 (``runs/release-1.4.1.rst``)  passed, own checks passed; release run: 29
+                                                                                      passed
 =======  ==========================  ===============================================  ====================================================
 
 The record run is ``make signoff`` with ``--record`` in ``SIGNOFF_FLAGS``, from a clean clone in an empty build folder. It builds the layouts, runs the whole sign-off and writes ``signoff.csv``. The release run is ``signoff run`` with ``--release`` on that build, checked out at the release commit, and compares the figures with the record.
@@ -91,3 +94,10 @@ Release 1.5
 -----------
 
 Release 1.5 is commit ``c3572f1``, the repair of six engine faults found at the ports and in the constraints. It is release 1.1's RTL with ECO 2 (``eco/eco2_rtl.patch``), laid out once as run 38 with release 1.4's settings and spare modules (``signoff/fpn_merge_eco2.toml``, ``build/fpn_merge_eco2``), with its own functional constraints (``constraints/func_eco2.sdc``), in release 1.1's outline and with its pins, macros and supply pins, and its LEF is release 1.1's file (``eco2.rst``). Releases 1.0 to 1.4 keep the six faults. The bench now measures cycles a smoothed pixel over whole row slots, and the record run of releases 1.0 to 1.4 from a clean clone of ``04b8775`` took 146 minutes, passed each sign-off with 1,101 cycles a pixel and left their views as recorded. Release 1.5's record run of ``47d07e9`` passed the sign-off with 29 checks and its own checks, and the release run on that build passed 30 checks in 41 minutes (``release-1.5.rst``).
+
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit ``21fde90``, release 1.4's layout with six delay cells at five memory clock pins, which the ECO stage places and routes where its trim leaves a pin early (``flow/memory_delay.tcl``, set for release 1.4's build alone in ``flow/memory_delay.mk``). Up to the ECO stage it is run 36, and from there run 39. Its leads on the mean register are 89.6 to 108.9 ps, within 100 +- 15 ps, where release 1.4's were 92.8 to 130.9 ps, so its own checks pass. The record run from a clean clone of ``a9d652d`` built the six layouts and ran the six sign-offs and their own checks in 190 minutes; each configuration passed the sign-off and its own checks, and ``make signoff`` exited 0. Against the earlier records only release 1.4's rows of ``signoff.csv`` changed: 15.659 mW over the locked window against 15.645 mW, 0.55 um2 more cell area and 5 um more wire. The release run on that build checked out at ``21fde90`` gave ``SIGNOFF PASS fpn_merge_spare: 29 passed`` in 39 minutes, with the record compared (24 items). CI passed in a clean clone of ``21fde90`` in 1,417 s beside it. Releases 1.0 to 1.3 and 1.5 are as they were built (``release-1.4.1.rst``).
+
